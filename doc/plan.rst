@@ -418,7 +418,10 @@ most one line every 3 cycles. Four ports can then offer 4/3 lines per cycle, mor
 line per cycle, so the lookup sets no bound of its own when all ports are busy.
 
 Closed lines of the four ports are taken in turn. A line goes straight to the completion port when the 64-line
-staging FIFO is empty and the port is ready. Otherwise it waits in the staging, whose 512-bit words are formed by
+staging FIFO is empty and the port's skid register is free. A line that the port refuses waits in the skid
+register, and no other line is offered until it has moved to the port registers. ``cq_awready`` and
+``cq_wready`` therefore reach only the port and skid registers, and the staging decisions use the registered skid
+flag. Otherwise it waits in the staging, whose 512-bit words are formed by
 the two 64x256 SRAMs side by side. Reads win the staging macros, so a backlog drains at the port's rate. The line
 address travels through the staging in bits 123:82 of slot 0, which are reserved in the entry, and these bits are
 cleared at the pins. Lines of one ring are written in order. Lines of different rings can be written in any
@@ -430,7 +433,10 @@ Configuration router
 Configuration packets arrive on ``cfg_in`` and responses leave on ``cfg_out``. The router serves one request at a
 time in arrival order. A request for a partition goes out on that partition's ``cfg_req`` handshake, and the
 router sends the next request only after that partition's response. Requests for target 4 go to the top's own
-registers.
+registers. Both configuration streams pass a register slice (two entries, registered ready) at the west pins, and
+each partition's response is registered at the router, because the farthest partition is a strip length away.
+These registers add three cycles to a partition request's turnaround and two to a local one, which the interface
+leaves open.
 
 Reset
 =====
@@ -609,7 +615,8 @@ flag and all 34 results. Update-DR of ``MBIST_RUN`` with the bit at 1 produces a
 long. The request is a pulse rather than a toggle, because ``trst_n`` clears the TAP's registers asynchronously
 and a toggle cleared in this way would start a run. A TAP reset therefore never starts a run. The instruction
 register and the run request update on the falling edge of ``tck``. The scheduler synchronizes the request into
-the clk domain with two flops and starts every engine on its rising edge.
+the clk domain with two flops and starts every engine on its rising edge. The partitions' busy and done flags
+take one more register at the scheduler, for the same distance as the configuration responses.
 
 BIST is meant for an idle engine. While it runs, the partitions and the top hold ``rx_tready``, ``cfg_req_ready``,
 ``cpl_ready`` and ``cfg_in_tready`` low and send nothing. BIST destroys the contents of the macros, so after

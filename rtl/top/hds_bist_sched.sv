@@ -23,6 +23,8 @@ module hds_bist_sched (
   logic [4:0]   unit_started;
   logic         all_finished;
   logic [305:0] gathered;
+  logic [3:0]   port_busy_registered;
+  logic [3:0]   port_done_registered;
 
   // run request from the tck domain
   hds_sync #(
@@ -45,8 +47,19 @@ module hds_bist_sched (
   end
 
   // completion of every unit
-  assign unit_busy = {top_busy, port_busy};
-  assign unit_done = {top_done, port_done};
+  // The partitions' flags take one more register here, since the farthest partition is a strip length away.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_busy_registered <= 4'd0;
+      port_done_registered <= 4'd0;
+    end else begin
+      port_busy_registered <= port_busy;
+      port_done_registered <= port_done;
+    end
+  end
+
+  assign unit_busy = {top_busy, port_busy_registered};
+  assign unit_done = {top_done, port_done_registered};
 
   // a unit counts as finished only after its busy was seen in this run, because
   // the done of the previous run lingers behind the partition pin registers

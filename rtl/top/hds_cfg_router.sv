@@ -46,10 +46,26 @@ module hds_cfg_router (
   logic [1:0]  status;
   logic [63:0] reply_data;
   logic [1:0]  port;
+  logic [3:0]  response_valid;
+  logic [3:0][63:0] response_data;
+  logic [3:0]  response_error;
 
   assign accept = cfg_in_tvalid && cfg_in_tready;
   assign port = target[1:0];
   assign local_access = state == LOCAL;
+
+  // partition responses are registered here, because the farthest partition is a strip length away
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      response_valid <= 4'd0;
+    else
+      response_valid <= rsp_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    response_data <= rsp_read_data;
+    response_error <= rsp_error;
+  end
 
   always_comb begin
     state_next = state;
@@ -77,7 +93,7 @@ module hds_cfg_router (
         if (req_ready[port])
           state_next = RESPONSE;
       RESPONSE:
-        if (rsp_valid[port])
+        if (response_valid[port])
           state_next = REPLY_HEADER;
       REPLY_HEADER:
         if (cfg_out_tvalid && cfg_out_tready)
@@ -140,9 +156,9 @@ module hds_cfg_router (
       reply_data <= req_write ? 64'd0 : local_read_data;
     end
 
-    if (state == RESPONSE && rsp_valid[port]) begin
-      status <= rsp_error[port] ? ERROR : OK;
-      reply_data <= req_write ? 64'd0 : rsp_read_data[port];
+    if (state == RESPONSE && response_valid[port]) begin
+      status <= response_error[port] ? ERROR : OK;
+      reply_data <= req_write ? 64'd0 : response_data[port];
     end
 
     if (state == REPLY_HEADER && !cfg_out_tvalid)

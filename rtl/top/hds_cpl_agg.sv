@@ -68,6 +68,11 @@ module hds_cpl_agg (
   logic              direct;
   logic              out_free;
   logic              out_load;
+  logic              port_free;
+  logic              skid_valid;
+  logic [41:0]       skid_address;
+  logic [385:0]      skid_data_high;
+  logic [81:0]       skid_data_low;
   logic [511:0]      out_word;
   logic [41:0]       out_address;
   logic [385:0]      out_data_high;
@@ -167,10 +172,11 @@ module hds_cpl_agg (
   end
 
   // staging only once the output is blocked or the staging holds lines
-  assign out_free = (!cq_awvalid || cq_awready) && (!cq_wvalid || cq_wready);
+  // The skid register takes a line that the port refuses, so the ready inputs reach only the port registers.
+  assign out_free = !skid_valid;
   assign staged = stage_count != 7'd0 || head_valid || pending;
   assign direct = found && !staged && out_free;
-  assign occupied = 2'((cq_awvalid || cq_wvalid) && !out_free) + 2'(head_valid) + 2'(pending);
+  assign occupied = 2'(skid_valid) + 2'(head_valid) + 2'(pending);
 
   // reads win the macros, so a backlog drains at the port rate
   assign read_issue = stage_count != 7'd0 && occupied < 2'd2;
@@ -257,22 +263,28 @@ module hds_cpl_agg (
       out_word = offer_word;
   end
 
+  assign port_free = (!cq_awvalid || cq_awready) && (!cq_wvalid || cq_wready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cq_awvalid <= 1'b0;
       cq_wvalid <= 1'b0;
+      skid_valid <= 1'b0;
       cq_bready <= 1'b0;
       line_event <= 1'b0;
       error_event <= 1'b0;
     end else begin
-      if (out_free) begin
-        cq_awvalid <= out_load;
-        cq_wvalid <= out_load;
+      if (port_free) begin
+        cq_awvalid <= skid_valid || (out_free && out_load);
+        cq_wvalid <= skid_valid || (out_free && out_load);
+        skid_valid <= 1'b0;
       end else begin
         if (cq_awready)
           cq_awvalid <= 1'b0;
         if (cq_wready)
           cq_wvalid <= 1'b0;
+        if (out_free && out_load)
+          skid_valid <= 1'b1;
       end
       cq_bready <= 1'b1;
       line_event <= cq_wvalid && cq_wready;
@@ -281,7 +293,19 @@ module hds_cpl_agg (
   end
 
   always_ff @(posedge clk) begin
-    if (out_free && out_load) begin
+    if (out_free && out_load && !port_free) begin
+      skid_address <= out_word[123:82];
+      skid_data_high <= out_word[511:126];
+      skid_data_low <= out_word[81:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_free && skid_valid) begin
+      out_address <= skid_address;
+      out_data_high <= skid_data_high;
+      out_data_low <= skid_data_low;
+    end else if (port_free && out_free && out_load) begin
       out_address <= out_word[123:82];
       out_data_high <= out_word[511:126];
       out_data_low <= out_word[81:0];

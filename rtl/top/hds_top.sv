@@ -450,18 +450,42 @@ module hds_top (
   );
 
   // configuration
+  // Both streams pass a register slice at the pins, so the west ports' budgets reach no router logic.
+  logic [63:0] router_in_tdata;
+  logic        router_in_tvalid;
+  logic        router_in_tready;
+  logic        router_in_tlast;
+  logic [63:0] router_out_tdata;
+  logic        router_out_tvalid;
+  logic        router_out_tready;
+  logic        router_out_tlast;
+
+  hds_slice #(
+    .WIDTH        (65),
+    .CONTROL_BITS (1)
+  ) u_cfg_in_slice (
+    .clk       (core_clk),
+    .rst_n     (top_rst_n),
+    .in_valid  (cfg_in_tvalid),
+    .in_ready  (cfg_in_tready),
+    .in_data   ({cfg_in_tlast, cfg_in_tdata}),
+    .out_valid (router_in_tvalid),
+    .out_ready (router_in_tready),
+    .out_data  ({router_in_tlast, router_in_tdata})
+  );
+
   hds_cfg_router u_cfg_router (
     .clk             (core_clk),
     .rst_n           (top_rst_n),
     .hold            (hold),
-    .cfg_in_tdata    (cfg_in_tdata),
-    .cfg_in_tvalid   (cfg_in_tvalid),
-    .cfg_in_tready   (cfg_in_tready),
-    .cfg_in_tlast    (cfg_in_tlast),
-    .cfg_out_tdata   (cfg_out_tdata),
-    .cfg_out_tvalid  (cfg_out_tvalid),
-    .cfg_out_tready  (cfg_out_tready),
-    .cfg_out_tlast   (cfg_out_tlast),
+    .cfg_in_tdata    (router_in_tdata),
+    .cfg_in_tvalid   (router_in_tvalid),
+    .cfg_in_tready   (router_in_tready),
+    .cfg_in_tlast    (router_in_tlast),
+    .cfg_out_tdata   (router_out_tdata),
+    .cfg_out_tvalid  (router_out_tvalid),
+    .cfg_out_tready  (router_out_tready),
+    .cfg_out_tlast   (router_out_tlast),
     .req_valid       (cfg_req_valid),
     .req_ready       (cfg_req_ready),
     .req_write       (cfg_req_write),
@@ -473,6 +497,20 @@ module hds_top (
     .local_access    (local_access),
     .local_read_data (local_read_data),
     .local_error     (local_error)
+  );
+
+  hds_slice #(
+    .WIDTH        (65),
+    .CONTROL_BITS (1)
+  ) u_cfg_out_slice (
+    .clk       (core_clk),
+    .rst_n     (top_rst_n),
+    .in_valid  (router_out_tvalid),
+    .in_ready  (router_out_tready),
+    .in_data   ({router_out_tlast, router_out_tdata}),
+    .out_valid (cfg_out_tvalid),
+    .out_ready (cfg_out_tready),
+    .out_data  ({cfg_out_tlast, cfg_out_tdata})
   );
 
   hds_top_cfg u_top_cfg (
