@@ -111,6 +111,9 @@ equivalence-port-scan: $(PORT_DIR)/equivalence/scan/pass
 LAYOUT_STAGES := floorplan pdn scan_swap place
 LAYOUT_SCRIPTS := $(wildcard flow/*.tcl flow/config/*.tcl)
 LAYOUT_HOOKS := tools/tools.mk $(wildcard tools/hooks/*.tcl)
+# the partition's stages do not read the top's scripts, so a change there leaves the partition alone
+PORT_LAYOUT_SCRIPTS := $(filter-out flow/top_% flow/flat_timing.tcl flow/config/hds_top.tcl,$(LAYOUT_SCRIPTS))
+PORT_LAYOUT_HOOKS := $(filter-out tools/hooks/top_% tools/hooks/flat_timing.tcl,$(LAYOUT_HOOKS))
 LAYOUT_ENV = DESIGN=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1)/func.sdc \
 	SDC_FILES="$(foreach mode,$(MODES),constraints/$(1)/$(mode).sdc)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	THREADS=$(NUM_THREADS) LAYOUT_HOOKS=tools/hooks
@@ -124,7 +127,7 @@ define run_stages
 endef
 
 $(PORT_DIR)/layout.inputs: $(PORT_DIR)/synth.v FORCE
-	$(call stamp,$< $(LAYOUT_SCRIPTS) $(wildcard constraints/hds_port/*.sdc) $(LAYOUT_HOOKS),$(LAYOUT_STAGES) $(PNR_FLAGS))
+	$(call stamp,$< $(PORT_LAYOUT_SCRIPTS) $(wildcard constraints/hds_port/*.sdc) $(PORT_LAYOUT_HOOKS),$(LAYOUT_STAGES) $(PNR_FLAGS))
 
 $(PORT_DIR)/6_legalize.def: $(PORT_DIR)/layout.inputs
 	$(call run_stages,hds_port,,$(LAYOUT_STAGES))
@@ -154,7 +157,7 @@ abstract-port: $(PORT_VIEW_LIB)
 FINISH_STAGES ?= cts route eco finish
 
 $(PORT_DIR)/finish.inputs: $(PORT_DIR)/6_legalize.def FORCE
-	$(call stamp,$< $(LAYOUT_SCRIPTS) $(wildcard constraints/hds_port/*.sdc) $(LAYOUT_HOOKS),$(FINISH_STAGES) $(PNR_FLAGS))
+	$(call stamp,$< $(PORT_LAYOUT_SCRIPTS) $(wildcard constraints/hds_port/*.sdc) $(PORT_LAYOUT_HOOKS),$(FINISH_STAGES) $(PNR_FLAGS))
 
 $(PORT_DIR)/10_final.def: $(PORT_DIR)/finish.inputs
 	$(call run_stages,hds_port,,$(FINISH_STAGES))

@@ -510,7 +510,15 @@ and ``scan_en`` are both 1. The tester stops both clocks while ``scan_en`` chang
 band feeds each partition's ``clk`` pin, at the middle of its south edge, and the west end with equal delay. The
 partition trees are built to one insertion delay and the top's port and spine registers are balanced to it. Port
 budgets count from the mean clock arrival at the port registers, so these registers must lie within the clock
-check's window of the mean at both levels. The partition has the one clock port ``clk``, and its shift
+check's window of the mean at both levels.
+
+The tree builder balances a partition's ``clk`` pin against the longest insertion delay of its timing view
+(242 ps at SS), while the partition's registers sit near the middle of its shortest and longest (217 ps). Left
+so, the partitions' registers were clocked 38 ps ahead of the top's own (mean 589 ps against 628 ps in flat
+timing), and flat timing, whose mean arrival is mostly the partitions', charged that to every top port. After
+the tree, the top's tree stage therefore puts delay buffers at each partition's ``clk`` pin until the pin's
+arrival plus the view's middle insertion lies within half a buffer delay (10 ps) of the top registers' mean
+arrival at SS. One ``BUFx4`` on each pin brings the partitions to within 0.5 to 6.2 ps of it. The partition has the one clock port ``clk``, and its shift
 constraints name the clock on it ``scan_clk``.
 
 ``tck`` is asynchronous to ``clk`` and ``scan_clk``. The BIST request crosses into ``clk`` through a two-flop

@@ -138,6 +138,59 @@ set clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# partitions aligned with the top's registers
+# The tree builder balances a partition's clock pin against the longest insertion delay of its view, while the
+# partition's registers sit near the middle of its shortest and longest. That left them about 30 ps ahead of the
+# top's own registers, which flat timing charges to every port budget. Buffers at each partition's clock pin
+# close the gap at the slow corner, to within half a buffer's delay.
+proc view_insertion {lib_file} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set insertion {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "top_cts: no ${kind}_clock_tree_path in $lib_file"
+    }
+    lappend insertion $value
+  }
+  expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}
+}
+
+proc rise_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "top_cts: no rising clock arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+set partition_insertion [view_insertion $::env(PARTITION_LIB)]
+set register_mean [mean_clock_arrival clk slow]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hds_port"} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/clk]
+  set buffers 0
+  set gap [expr {$register_mean - [rise_arrival $pin slow] - $partition_insertion}]
+  while {$gap > $partition_clock_step / 2 && $buffers < 3} {
+    set delay_buffer [insert_buffer -buffer_cell $partition_clock_buffer -load_pins $pin \
+      -buffer_name partition_clock_delay -net_name partition_clock]
+    set_dont_touch $delay_buffer
+    set delay_net [get_nets -of_objects [get_pins [get_full_name $delay_buffer]/Y]]
+    set_dont_touch $delay_net
+    [$block findNet [get_full_name $delay_net]] setSigType CLOCK
+    incr buffers
+    estimate_parasitics -placement
+    set gap [expr {$register_mean - [rise_arrival $pin slow] - $partition_insertion}]
+  }
+  puts [format "top_cts: %s clock pin behind %d buffers, %.1f ps short of the registers' mean of %.1f ps" \
+    [$inst getName] $buffers $gap $register_mean]
+}
+
 report_clock_latency -clock clk -include_internal_latency -digits 1
 report_clock_skew -clock clk -digits 1
 

@@ -32,7 +32,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 read_sdc $::env(SDC)
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin 0
 detailed_placement
 global_route -end_incremental

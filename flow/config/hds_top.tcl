@@ -47,11 +47,15 @@ set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_buffer_distance 100
 set scan_clock_buffer BUFx12f_ASAP7_75t_L
+set partition_clock_buffer BUFx4_ASAP7_75t_L
+set partition_clock_step 20
 set scan_clock_buffer_distance 100
 
 # timing repair
 set setup_margin 10
 set hold_margin 5
+# the routed rounds keep a few ps in hand for the sign-off timer's own extraction
+set eco_setup_margin 5
 
 # global and detailed route
 set min_clock_routing_layer M4
