@@ -30,6 +30,7 @@ class hds_host;
   int        error_stream;
   bit [63:0] error_mask;
   int        response_delay;
+  int        flush_check;
 
   // outputs for the next cycle
   bit        awready;
@@ -50,6 +51,18 @@ class hds_host;
   longint    partial_lines;
   longint    error_bursts;
 
+  // each burst is judged when the next burst of its stream shows whether only the flush time closed it
+  bit        burst_full;
+  longint    burst_first_byte;
+  bit        closed_valid [2];
+  bit        closed_by_time [2];
+  bit [47:0] closed_last_line [2];
+  longint    closed_first_byte [2];
+  longint    closed_issue [2];
+  longint    flush_bursts;
+  longint    flush_least;
+  longint    flush_most;
+
   // held requests
   bit           aw_stalled;
   logic [47:0]  aw_address;
@@ -68,6 +81,10 @@ class hds_host;
     error_stream = -1;
     error_mask = '0;
     response_delay = 256;
+    flush_check = -1;
+    flush_bursts = 0;
+    flush_least = -1;
+    flush_most = -1;
     bursts = 0;
     lines = 0;
     partial_lines = 0;
@@ -89,6 +106,8 @@ class hds_host;
     burst_first_line = 0;
     stream_bursts[0] = 0;
     stream_bursts[1] = 0;
+    closed_valid[0] = 0;
+    closed_valid[1] = 0;
     aw_stalled = 0;
     w_stalled = 0;
   endfunction
@@ -194,6 +213,35 @@ class hds_host;
     end
   endfunction
 
+  // bursts closed while FLUSH_TIME holds this value are checked, -1 for none
+  function void check_flush(int value);
+    flush_check = value;
+    closed_valid[0] = 0;
+    closed_valid[1] = 0;
+  endfunction
+
+  // A burst of full lines, shorter than 8 and not ending its 256-byte block, that the next line of its stream
+  // continues can only have been closed by the flush time. Its first byte enters its line at least 5 cycles
+  // after the pins take it (4 through the front, 1 in the rotator), and AW leaves through its pin register.
+  function void check_burst_close(address_t request, bit [31:0] strobe);
+    int stream;
+    longint waited;
+    stream = int'(request.address[24]);
+    if (flush_check < 0 || !closed_valid[stream] || !closed_by_time[stream])
+      return;
+    if (request.address != closed_last_line[stream] + 48'd32 || !strobe[0])
+      return;
+    waited = closed_issue[stream] - closed_first_byte[stream];
+    flush_bursts++;
+    if (flush_least < 0 || waited < flush_least)
+      flush_least = waited;
+    if (waited > flush_most)
+      flush_most = waited;
+    if (waited < longint'(flush_check) + 6)
+      model.fail($sformatf("%s burst closed %0d cycles after its first byte at FLUSH_TIME %0d", name(),
+                           waited, flush_check));
+  endfunction
+
   // with error_stream set, burst k of that stream gets an error when bit k of error_mask is set
   function bit [1:0] response_code(bit stream);
     if (error_stream < 0)
@@ -211,6 +259,7 @@ class hds_host;
       bit [47:0] address;
       logic [511:0] byte_mask;
       longint line;
+      longint first_byte;
       line = 0;
       request = requests[0];
       beat = beats.pop_front();
@@ -236,9 +285,16 @@ class hds_host;
           model.fail($sformatf("%s strobe bits above 31", name()));
         if (beat.strobe[31:0] != '1)
           partial_lines++;
-        line = model.host_write(port, address, beat.data[255:0], beat.strobe[31:0], carried);
         if (beat_index == 0)
+          check_burst_close(request, beat.strobe[31:0]);
+        line = model.host_write(port, address, beat.data[255:0], beat.strobe[31:0], carried, first_byte);
+        if (beat_index == 0) begin
           burst_first_line = line;
+          burst_first_byte = first_byte;
+          burst_full = 1;
+        end
+        if (beat.strobe[31:0] != '1)
+          burst_full = 0;
       end
       beat_index++;
       lines++;
@@ -249,8 +305,15 @@ class hds_host;
         response.resp = response_code(response.stream);
         response.first_line = burst_first_line;
         response.last_line = line;
-        if (!completion)
+        if (!completion) begin
           stream_bursts[response.stream]++;
+          closed_valid[response.stream] = 1;
+          closed_by_time[response.stream] = burst_full && request.length < 8'd7 &&
+                                            int'(address[7:5]) != 7;
+          closed_last_line[response.stream] = address;
+          closed_first_byte[response.stream] = burst_first_byte;
+          closed_issue[response.stream] = longint'(request.cycle);
+        end
         start = int'(beat.cycle);
         if (int'(request.cycle) > start)
           start = int'(request.cycle);

@@ -8,8 +8,10 @@ class hds_ref;
     bit [7:0]  gap;
   } packet_t;
 
+  // accepted is the earliest cycle at which the fragment's first byte can have been accepted at the pins
   typedef struct packed {
     bit [31:0]  packet;
+    bit [31:0]  accepted;
     bit [31:0]  mask;
     bit [255:0] data;
   } fragment_t;
@@ -72,6 +74,11 @@ class hds_ref;
   bit [63:0]  ctx_hi [PORTS];
   bit [31:0]  counter [PORTS][6];
 
+  // scan mode blocks the context macro, and its reads return a shadow of the write data
+  bit         scan_mode;
+  bit [127:0] shadow [PORTS];
+  bit [127:0] shadow_known [PORTS];
+
   // top state
   bit [17:0]  cq_base;
   bit [3:0]   cq_ring_log2;
@@ -102,6 +109,7 @@ class hds_ref;
 
   function new();
     errors = 0;
+    scan_mode = 0;
     next_packet = 0;
     checked_bytes = 0;
     checked_entries = 0;
@@ -122,6 +130,7 @@ class hds_ref;
       flush_time[p] = 10'd64;
       ctx_lo[p] = '0;
       ctx_hi[p] = '0;
+      shadow_known[p] = '0;
       for (int c = 0; c < 6; c++)
         counter[p][c] = '0;
     end
@@ -190,6 +199,7 @@ class hds_ref;
       if (take > count - done)
         take = count - done;
       fragment.packet = 32'(id);
+      fragment.accepted = 32'(cycle + longint'((first + done) / 32));
       fragment.mask = '0;
       fragment.data = '0;
       for (int i = 0; i < take; i++) begin
@@ -297,11 +307,12 @@ class hds_ref;
 
   // check one W beat, returns its line number in the stream
   function longint host_write(int port, bit [47:0] address, bit [255:0] data, bit [31:0] strobe,
-                              ref int carried[$]);
+                              ref int carried[$], output longint first_accepted);
     bit [44:0] key;
     bit [31:0] left;
     int stream;
     longint line;
+    first_accepted = -1;
     key = {2'(port), address[47:5]};
     left = strobe;
     stream = int'(address[24]);
@@ -332,6 +343,8 @@ class hds_ref;
                            address, id, data & byte_mask, fragment.data & byte_mask, take));
           if (carried.size() == 0 || carried[carried.size() - 1] != id)
             carried.push_back(id);
+          if (first_accepted < 0 || longint'(fragment.accepted) < first_accepted)
+            first_accepted = longint'(fragment.accepted);
           if (records.exists(id)) begin
             records[id].bytes_left -= 32'($countones(take));
             records[id].stream_bytes[stream] -= $countones(take);
@@ -605,9 +618,59 @@ class hds_ref;
       rdata = '0;
   endfunction
 
+  function void set_scan_mode(bit on);
+    scan_mode = on;
+    for (int p = 0; p < PORTS; p++)
+      shadow_known[p] = '0;
+  endfunction
+
+  // a command in scan mode reads the shadow, whatever the queue, and its write reaches only the shadow
+  function bit [1:0] shadow_command(int port, int op);
+    bit [127:0] word;
+    bit [127:0] known;
+    int credits;
+    word = shadow[port];
+    known = shadow_known[port];
+    case (op)
+      OP_READ: begin
+        if (known != '1)
+          fail($sformatf("port %0d: context read in scan mode before a whole word was written", port));
+        ctx_lo[port] = word[63:0];
+        ctx_hi[port] = word[127:64];
+        return 2'd0;
+      end
+      OP_WRITE: begin
+        if (!known[116])
+          fail($sformatf("port %0d: context write in scan mode with the shadow's enable unknown", port));
+        if (word[116])
+          return 2'd1;
+        word = {ctx_hi[port], ctx_lo[port]};
+        known = '1;
+      end
+      OP_GRANT: begin
+        credits = int'(word[115:100]) + int'(ctx_lo[port][15:0]);
+        word[115:100] = (credits > 65535) ? 16'hFFFF : 16'(credits);
+      end
+      OP_ENABLE: begin
+        word[116] = 1'b1;
+        known[116] = 1'b1;
+      end
+      OP_DISABLE: begin
+        word[116] = 1'b0;
+        known[116] = 1'b1;
+      end
+      default: return 2'd1;
+    endcase
+    shadow[port] = word;
+    shadow_known[port] = known;
+    return 2'd0;
+  endfunction
+
   function bit [1:0] command(int port, int queue, int op);
     bit [127:0] word;
     int credits;
+    if (scan_mode)
+      return shadow_command(port, op);
     word = context_word[port][queue];
     case (op)
       OP_READ: begin

@@ -18,6 +18,9 @@ module hds_tb;
   // reset pipeline, context and pointer clear, ready registers
   localparam int READY_CYCLES = 8 + 256 + 4;
 
+  // w0 and up r0 w1 over 256 words, and the first read of up r1 w0
+  localparam int RESTART_CYCLES = 256 + 2 * 256 + 1;
+
   typedef struct packed {
     bit        write;
     bit [2:0]  target;
@@ -1190,6 +1193,7 @@ module hds_tb;
     configure_traffic_queues();
     mixed_traffic(60, 400);
     drain();
+    scan_contexts();
 
     // scan capture and shift on an idle engine, then a reset before traffic again
     set_ready(0);
@@ -1206,6 +1210,41 @@ module hds_tb;
     mixed_traffic(20, 400);
     drain();
     finish();
+  endtask
+
+  // Context commands with scan_mode at 1 and scan_en at 0, as in capture. The context macro is blocked and
+  // a read returns the shadow of the last write data, so a word written to one queue reads back from another.
+  // The stored contexts must come through untouched.
+  task automatic scan_contexts();
+    bit [127:0] word;
+    bit [63:0] data;
+    int serial;
+    scan_mode = 1'b1;
+    model.set_scan_mode(1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      word = {$urandom, $urandom, $urandom, $urandom};
+      word[116] = 1'b0;
+      command(p, 5, hds_ref::OP_DISABLE);
+      context_write(p, 5, word);
+      request(1'b1, p, hds_ref::CTX_CMD, 64'(hds_ref::OP_READ << 8 | 6), 1'b1, 2, serial);
+      cfg_read(p, hds_ref::CTX_LO, data);
+      cfg_read(p, hds_ref::CTX_HI, data);
+      word = ~word;
+      word[116] = 1'b0;
+      context_write(p, 6, word);
+      request(1'b1, p, hds_ref::CTX_CMD, 64'(hds_ref::OP_READ << 8 | 5), 1'b1, 2, serial);
+      cfg_read(p, hds_ref::CTX_LO, data);
+      cfg_read(p, hds_ref::CTX_HI, data);
+    end
+    scan_mode = 1'b0;
+    model.set_scan_mode(1'b0);
+
+    for (int p = 0; p < PORTS; p++)
+      for (int q = 5; q <= 6; q++) begin
+        request(1'b1, p, hds_ref::CTX_CMD, 64'(hds_ref::OP_READ << 8 | q), 1'b1, 2, serial);
+        cfg_read(p, hds_ref::CTX_LO, data);
+        cfg_read(p, hds_ref::CTX_HI, data);
+      end
   endtask
 
   task automatic run_reset_tap();
@@ -1279,10 +1318,21 @@ module hds_tb;
     tap.dr_scan(length, '0, captured);
   endtask
 
+  // one MBIST_RUN update from a stopped TAP, begun on a given cycle
+  task automatic timed_run_request(int at);
+    bit [511:0] captured;
+    while (cycle < at)
+      @(negedge clk);
+    tap.start();
+    tap.dr_scan(1, 512'h1, captured);
+    tap.stop();
+  endtask
+
   task automatic run_bist();
     bit [511:0] captured;
     bit [3:0] ir;
     int polls;
+    int request_at;
     start();
     tap.start();
     tap.reset_by_mode();
@@ -1331,6 +1381,27 @@ module hds_tb;
     read_result(19, captured);
     if (captured[18:0] != 19'd1)
       model.fail($sformatf("BIST result after trst_n %h", captured[18:0]));
+
+    // Two requests from the same tck phase land 769 cycles apart, on the first read of up r1 w0 in the
+    // 256-word macros. The macro output then still holds what the last w1 read before writing, which no
+    // compare may use.
+    tap.ir_scan(IR_MBIST_RUN, ir);
+    tap.stop();
+    request_at = cycle + 50;
+    timed_run_request(request_at);
+    timed_run_request(request_at + RESTART_CYCLES);
+    tap.start();
+    wait_cycles(2700);
+    polls = 0;
+    captured = '0;
+    while (!captured[0] && polls < 3) begin
+      read_result(307, captured);
+      polls++;
+    end
+    if (!captured[0])
+      model.fail("BIST not done after a restart on the first read of up r1 w0");
+    if (captured[306:1] != '0)
+      model.fail($sformatf("BIST result after a restart on the first read of up r1 w0: %h", captured[306:0]));
     tap.stop();
 
     // contexts and ring pointers cleared
@@ -1511,15 +1582,22 @@ module hds_tb;
       cfg_write(p, hds_ref::FLUSH_TIME, 64'd12);
       queue_setup(p, 52, 1 << 20, 1 << 20, 0, 65535);
       partial_mark[p] = hosts[p].partial_lines;
+      hosts[p].check_flush(12);
     end
-    for (int i = 0; i < 100; i++)
+    for (int i = 0; i < 200; i++)
       for (int p = 0; p < PORTS; p++)
         send(p, 52, (p % 2 == 0) ? 56 : 8, 64);
     drain();
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
+      hosts[p].check_flush(-1);
       if (hosts[p].partial_lines != partial_mark[p])
         model.fail($sformatf("port %0d sent %0d partial lines of streams that fill a line in 6 cycles", p,
                              hosts[p].partial_lines - partial_mark[p]));
+      if (hosts[p].flush_bursts < 20)
+        model.fail($sformatf("port %0d: only %0d bursts closed by the flush time", p, hosts[p].flush_bursts));
+      $display("models port %0d: %0d bursts closed by the flush time, AW %0d to %0d cycles after the first byte",
+               p, hosts[p].flush_bursts, hosts[p].flush_least, hosts[p].flush_most);
+    end
     finish();
   endtask
 
@@ -1577,6 +1655,16 @@ module hds_tb;
     request(1'b0, 2, hds_ref::CTX_LO, '0, 1'b1, 2, serial);
     request(1'b0, 2, hds_ref::CTX_HI, '0, 1'b1, 2, serial);
     drain();
+
+    // responses held back while requests wait, so the router meets a full output slice
+    cfg_ready_percent = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      request(1'b0, 4, hds_ref::CQ_FLUSH, '0, 1'b1, 2, serial);
+      request(1'b0, p, hds_ref::MAX_LEN, '0, 1'b1, 2, serial);
+    end
+    wait_cycles(60);
+    cfg_ready_percent = 50;
+    wait_response(serial);
     finish();
   endtask
 
