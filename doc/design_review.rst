@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before any design work, by review
 who worked concrete cases through it. Rows DR-1 to DR-14 are the findings of that review. Rows SR-1 to SR-6 are
 the findings of a second review of the revised plan. Rows M-1 to M-3 are the counterexamples of the protocol
 models. Rows R-1 to R-5 are cases found while the RTL was written and run, each of which changed the plan, and
-rows R-6 to R-15 are faults that the bench runs, the netlist simulations and sign-off found, each fixed in the
+rows R-6 to R-17 are faults that the bench runs, the netlist simulations and sign-off found, each fixed in the
 RTL, the layout flow or the bench. Every fix is part of the specification. The last column names the bench run, model, simulation or layout run
 that covers the case. Bench runs are named as in the testbench (``+test=NAME``), netlist simulations by their make
 target, and layout runs by their records in runs/. "Pending" marks a check that has not run yet.
@@ -283,3 +283,19 @@ target, and layout runs by their records in runs/. "Pending" marks a check that 
      - minor
      - The bench lets ``trst_n`` fall once at power-up, and the assertions wait for 16 cycles of reset.
      - every run from random starts (seeds 1 to 8)
+   * - R-16
+     - Placed timing of the top. The farthest partition's configuration response and BIST done reached the west
+       end's logic in the same cycle across the strip, and ``cfg_in_tvalid`` and ``cfg_out_tready`` fed the
+       router's state logic from their 550 ps budgets (up to -120 ps at SS). ``cq_wready`` reached the
+       aggregator's staging SRAM enables.
+     - serious
+     - Partition responses and BIST flags are registered at the west end, both configuration streams pass a
+       two-entry slice with a registered ready, and the completion port has a skid register.
+     - hds_top run 9 (the top's own timing within 1 ps), bench at both levels
+   * - R-17
+     - Flat timing of the routed top. The tree builder balanced each partition pin against the view's longest
+       insertion, so the partitions' registers ran 38 ps ahead of the top's own, and flat timing counted the
+       top's ports from an early reference (func -22.0 ps, shift -26.1 ps, hold -2.9 ps).
+     - serious
+     - The tree stage delays each partition's clock pin to the top registers' mean arrival.
+     - hds_top run 10 (flat func +12.1 ps, shift +14.5 ps, hold +6.8 ps)

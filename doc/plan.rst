@@ -1439,40 +1439,36 @@ rate was checked again (one beat per cycle without hold at ``hdr_len`` 0, 1, 14,
 Synthesis
 ---------
 
-``make NUM_THREADS=4 synth-port synth-top`` gave these figures. The partition is a black box in
-the top's count, and areas include the macros.
+``make BUILD=build/r9 synth-port synth-top`` gave these figures, the partition from the frozen RTL and the top
+from commit 61a0b71. The partition is a black box in the top's count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 16 32
+   :widths: 24 16 16 44
 
    * - Level
      - Cells
      - Registers
-     - Area (um2)
      - Clock estimate at synthesis
    * - ``hds_port``
-     - 57,783
-     - 13,224
-     - 18,305.1
+     - 61,891
+     - 14,376
      - met with 5 ps to spare
    * - ``hds_top``, own logic
-     - 40,704
-     - 10,984
-     - 10,247.6
-     - missed by 83 ps with ideal clocks, 4 ps of slack with clock trees
+     - 45,472
+     - 12,673
+     - missed by 60 ps with ideal clocks, 2 ps of slack with clock trees
 
-The deepest partition path in synthesis runs from the W read position (``burst_w``) through the record write
-grant to ``location_count`` (-124 ps before layout). At the top it runs from ``cfg_in_tvalid`` to the enables of
-``u_cfg_router.reply_data`` (-132 ps). The placement of the current partition netlist (``make place-port``, ideal
-clocks, before repair) leaves three endpoints short, the worst at the ``write_error`` bit of ``cpl_entry`` in the
-write master (-259.8 ps). This path has not been looked at yet.
+The latest partition path in synthesis runs from ``u_alloc.open_pay_start`` to the allocator's context override
+register. At the top it runs from an aggregator line unit's input queue to the write data of its ring-pointer
+SRAM. Both close in layout (hds_port run 9, hds_top run 10).
 
 Netlist simulations
 -------------------
 
-The scan, BIST and reset benches (tests/scan, tests/bist, tests/reset) ran on the stitched netlist of the current
-partition from ``make place-port``, with the simulator in four states and the kit's cell models.
+The scan, BIST and reset benches (tests/scan, tests/bist, tests/reset) ran on the final routed netlists of
+hds_port run 9 and hds_top run 10, with the simulator in four states and the kit's cell models. At the top the
+partition's final netlist is the body of all four copies.
 
 .. list-table::
    :header-rows: 1
@@ -1481,40 +1477,24 @@ partition from ``make place-port``, with the simulator in four states and the ki
    * - Target
      - Result
    * - ``make scan-sim-port``
-     - 16 of 16 chains traced, 13,224 scan flops, lengths 826 to 827, 13,512 shifted bits checked, 8 captures with
-       ``scan_en`` at 0, 105,792 captured bits unloaded, 0 unknown, pass
+     - 16 of 16 chains traced, 14,376 scan flops, lengths 898 to 899, 14,664 shifted bits checked, 8 captures with
+       ``scan_en`` at 0, 115,008 captured bits unloaded, 0 unknown, pass
    * - ``make bist-sim-port``
      - Clean, done after 2,566 cycles with no failure. With one faulty word (0xA5) in every 256x128 model, macros
        0 and 3 to 6 fail at address 0xA5 and the two 64x256 macros pass.
    * - ``make xsim-port``
-     - 17 control outputs checked from cycle 8 of reset over 432 cycles (VALID and READY low in reset, none
-       unknown), pass
-
-At the top the same benches ran on the stitched top netlist from ``make place-top`` joined with that partition
-netlist. The current constraints stop ``make abstract-port`` (the partition's timing view leaves out the
-multicycle to ``scan_out``), so the top was placed against the partition's timing view and LEF of the last layout
-run, which have the same ports.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Target
-     - Result
+     - 17 control outputs checked from cycle 8 of reset over 432 cycles, none unknown, pass
    * - ``make scan-sim-top``
-     - 72 of 72 chains traced, 63,556 scan flops, lengths 826 to 1,333, 129,620 shifted bits checked, 8 captures
-       with ``scan_en`` at 0, 508,448 captured bits unloaded, 0 unknown, pass
+     - 72 of 72 chains traced, 69,853 scan flops, the top's own 8 chains 1,543 to 1,544 long, 153,707 shifted bits
+       checked, 8 captures, 558,824 captured bits unloaded, 0 unknown, pass
    * - ``make bist-sim-top``
      - Run and read through the TAP (IDCODE 0x10004001). Clean, done at the first read with no failure. With one
        faulty word in every 256x128 model, exactly the 20 macros of that type fail.
    * - ``make xsim-top``
      - 28 control outputs checked from cycle 8 of reset over 432 cycles, pass
 
-These are not yet the final netlists that hand-off requires, and the chain lengths are those of the stitching
-after the first global placement.
-
 Layout
 ------
 
 The placement and routing runs of both levels, with their failing paths, fixes and figures, are recorded in
-runs/. They were made on earlier RTL and are not repeated here.
+runs/. The README gives the figures of the last runs against the targets.

@@ -16,3 +16,6 @@ hds_port_6,working tree,hds_port,final,16.1,0.0,10.1,2,0,20602,"bands 26 and 22 
 hds_port_7,working tree,hds_port,final,18.4,0.0,9.7,1,0,20624,"SRAM clock pins only on ungated register leaves (one had been behind the shadow gate since run 5); sign-off slack 72/72 and electrical 25/25 pass; clocks check still running at hand-over"
 hds_port_8,de607fa,hds_port,signoff,18.4,0.0,9.7,0,0,20624,"full sign-off: 27 checks pass; mutants 24/30 and the record file miss; func SS +64.5 ps, shift SS +18.4 ps, IR 0.42%, power 76.9 mW"
 hds_top_8,bdfd94a,hds_top,final,-92.6,-4645.0,5.1,0,0,,"6:1 strip 1123.8 x 185.2 um on the routed 6:1 partition; port buffers; flat func/capture/mbist -75.7 ps (completion aggregator), shift +20.3, hold +1.2; SLVT 23.0%"
+hds_port_9,3f21837,hds_port,signoff,11.1,0.0,8.4,0,0,,"frozen RTL rebuilt on a new machine, die 231.1 x 150.7; full sign-off 27 pass, open mutants 24/30 and record; func SS +51.5 ps, IR 0.29%, 78.6 mW, SLVT 5.4%"
+hds_top_9,61a0b71,hds_top,final,-0.4,-0.9,7.2,0,0,,"register stages at the west end and the completion port; flat func -22.0, shift -26.1, hold -2.9 (partitions 38 ps ahead of the top's registers)"
+hds_top_10,e71a713,hds_top,final,5.1,0.0,6.8,0,0,,"partition clock pins aligned (one BUFx4 each), ECO setup margin 5 ps; flat func +12.1, shift +14.5, hold +6.8; die 1137.5 x 185.2, SLVT 18.4%"

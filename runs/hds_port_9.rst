@@ -1,0 +1,59 @@
+hds_port run 9: the frozen RTL rebuilt and signed off
+=====================================================
+
+What ran
+--------
+
+``make BUILD=build/r9 NUM_THREADS=8 finish-port views-port`` on a new machine, from the frozen RTL of commit
+2246273 (commit 3f21837), then the whole sign-off command, ``make BUILD=build/r9 NUM_THREADS=4 signoff-port``,
+which took 100 minutes beside the top's layout runs. The bench and mutants ran with the bench of that commit.
+
+Reports
+-------
+
+::
+
+   PASS  equiv        6 of 6 items passed, 214 s
+   PASS  slack        72 of 72 items passed, 3093 s
+   PASS  power        3 of 3 items passed, 3228 s
+   PASS  ir           2 of 2 items passed, 3715 s
+   PASS  gatesim      24 of 24 items passed, 5575 s
+   PASS  drc          3 of 3 items passed, 5730 s
+   PASS  clocks       20 of 20 items passed, 5821 s
+   OPEN  mutants      1 of 2 items passed, 5999 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN hds_port (not signed off): 27 passed; open: mutants, record
+
+The frozen RTL passes every check that the RTL of run 8 passed, equivalence included, now that the scan shadow
+registers load through an enable. The two open items are the mutant bar (24 of 30, bar 26) and the record file,
+both listed in ``signoff/pending`` at this run. The enables add about 2,700 cells, so the floorplan, which sizes
+the die from the cell area, gives a die 3.2 um wider than in run 8.
+
+================================ ============= =============
+Figure                           Run 8         This run
+================================ ============= =============
+Die (um)                         227.9 x 150.7 231.1 x 150.7
+Placed cells / synthesized       68,605/59,183 70,756/61,884
+Registers                        14,383        14,376
+Setup, func SS (ps)              +64.5         +51.5
+Setup, shift SS (ps)             +18.4         +11.1
+Hold, worst (FF) (ps)            +9.7          +8.4
+Clock latency SS (ps), skew      228.6, 24.6   214.5, 20.8
+Power, line-rate workload (mW)   76.9          78.6
+Static drop                      0.42%         0.29%
+DRC, router violations           0, 0          0, 0
+SLVT share of cells              2.2%          5.4%
+Chains                           16 x 898-899  16 x 898-899
+================================ ============= =============
+
+The chain report (``scripts/chain_report.py --chains 16`` on the final DEF) gives 14,376 of 14,376 scan flops
+in 16 chains of 898 to 899 (spread 0.11%), each ending in its lockup latch. The netlist simulations on the final
+netlist pass: scan shift and capture of all 16 chains with 0 unknown bits, BIST clean and with a faulty 256x128
+model (first failing address a5 in each such macro), and the four-state reset check of 17 control outputs.
+
+Not checked
+-----------
+
+The partition layout was built a second time during this sign-off run, because the layout stamps then still
+included the top's scripts (fixed in commit e71a713). Whether the rebuild gave the same files was not compared,
+so the checks of this run did not all read one build. The recording run repeats them on one build.
