@@ -99,9 +99,11 @@ module hds_tap_driver (
     step(1'b0, 1'b0, ignored);
   endtask
 
+  // A scan starts in the low phase of tck, so tms never changes on a rising edge.
   task automatic ir_scan(input bit [3:0] code, output bit [3:0] captured, input int pause_at = -1);
     bit ignored;
     bit [511:0] bits;
+    @(negedge tck);
     step(1'b1, 1'b0, ignored);
     step(1'b1, 1'b0, ignored);
     step(1'b0, 1'b0, ignored);
@@ -113,6 +115,7 @@ module hds_tap_driver (
   task automatic dr_scan(input int length, input bit [511:0] data, output bit [511:0] captured,
                          input int pause_at = -1);
     bit ignored;
+    @(negedge tck);
     step(1'b1, 1'b0, ignored);
     step(1'b0, 1'b0, ignored);
     step(1'b0, 1'b0, ignored);

@@ -635,6 +635,13 @@ module hds_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // The tester changes the scan controls only while clk is low, so the root mux never cuts a clock pulse.
+  task automatic drive_scan(bit mode, bit enable);
+    @(negedge clk);
+    scan_mode = mode;
+    scan_en = enable;
+  endtask
+
   task automatic request(bit write, int target, bit [11:0] address, bit [63:0] data, bit check,
                          int beats, output int serial);
     request_t item;
@@ -1197,13 +1204,13 @@ module hds_tb;
 
     // scan capture and shift on an idle engine, then a reset before traffic again
     set_ready(0);
-    scan_mode = 1'b1;
+    drive_scan(1'b1, 1'b0);
     wait_cycles(20);
-    scan_en = 1'b1;
+    drive_scan(1'b1, 1'b1);
     wait_cycles(10);
-    scan_en = 1'b0;
+    drive_scan(1'b1, 1'b0);
     wait_cycles(5);
-    scan_mode = 1'b0;
+    drive_scan(1'b0, 1'b0);
     start(32);
     set_ready(100);
     configure_traffic_queues();
@@ -1219,7 +1226,7 @@ module hds_tb;
     bit [127:0] word;
     bit [63:0] data;
     int serial;
-    scan_mode = 1'b1;
+    drive_scan(1'b1, 1'b0);
     model.set_scan_mode(1'b1);
     for (int p = 0; p < PORTS; p++) begin
       word = {$urandom, $urandom, $urandom, $urandom};
@@ -1236,7 +1243,7 @@ module hds_tb;
       cfg_read(p, hds_ref::CTX_LO, data);
       cfg_read(p, hds_ref::CTX_HI, data);
     end
-    scan_mode = 1'b0;
+    drive_scan(1'b0, 1'b0);
     model.set_scan_mode(1'b0);
 
     for (int p = 0; p < PORTS; p++)
@@ -1419,9 +1426,9 @@ module hds_tb;
       tap.ir_scan(IR_MBIST_RUN, ir);
       tap.dr_scan(1, 512'h1, captured);
       wait_cycles(delay);
-      scan_mode = 1'b1;
+      drive_scan(1'b1, 1'b0);
       wait_cycles(10);
-      scan_mode = 1'b0;
+      drive_scan(1'b0, 1'b0);
       wait_cycles(3000);
       read_result(307, captured);
       check_blocked_result(captured);
