@@ -57,3 +57,26 @@ Not checked
 The partition layout was built a second time during this sign-off run, because the layout stamps then still
 included the top's scripts (fixed in commit e71a713). Whether the rebuild gave the same files was not compared,
 so the checks of this run did not all read one build. The recording run repeats them on one build.
+
+Recording run
+-------------
+
+With the bench of commits 776f260 and d64dc30 (mutant checks, and scan controls and TAP scans driven in the low
+phase of their clocks), ``signoff run signoff/hds_port.toml -D build=build/r9 -j 6 --record`` on the same
+build wrote ``runs/signoff.csv`` and took 90 minutes::
+
+   PASS  bench        15 of 15 items passed, 242 s
+   PASS  slack        72 of 72 items passed, 2247 s
+   PASS  ir           2 of 2 items passed, 4000 s
+   PASS  gatesim      24 of 24 items passed, 4071 s
+   PASS  drc          3 of 3 items passed, 4548 s
+   PASS  mutants      2 of 2 items passed, 4681 s
+   PASS  clocks       20 of 20 items passed, 5405 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hds_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Mutants were caught 28 of 30 (control 20 of 20). The two survivors cannot be reached from the top's pins: the
+BIST start pin's reset (the scheduler's start register is in reset whenever the partition is), and a reset-time
+write of a record flag that shows only with a reset of one or two cycles, below the 32-cycle minimum. The bench
+and coverage checks of this run read the bench of 776f260, which commit d64dc30 changed only in when it drives
+the scan controls and starts TAP scans. The gate-level runs and mutants read d64dc30.
