@@ -54,8 +54,36 @@ Flat, shift SS (ps)              +20.3        -26.1        +14.5
 Flat hold, worst (ps)            +1.2         -2.9         +6.8
 ================================ ============ ============ ============
 
+Sign-off
+--------
+
+``signoff run signoff/hds_top.toml -D build=build/r9 -j 6 --record`` on this layout, started with the bench of
+commit 776f260::
+
+   FAIL  gatesim      21 of 24 items passed, 632 s
+   PASS  mutants      2 of 2 items passed, 1169 s
+   PASS  lvs          7 of 7 items passed, 4469 s
+   PASS  power        3 of 3 items passed, 7677 s
+   PASS  crossings    12 of 12 items passed, 7775 s
+   FAIL  electrical   24 of 25 items passed, 8161 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+   PASS  slack        78 of 78 items passed, 8171 s
+   PASS  drc          3 of 3 items passed, 8587 s
+
+The sign-off timer's worst slacks with the partition views are +4.0 ps setup in func at SS, +121.7 ps in shift
+at SS and +6.7 ps hold at FF. The gate-level runs failed in the bist run (all four starts, both netlists) and in
+reset_core (final netlist): the bench's TAP driver changed ``tms`` in the time step of a rising ``tck`` edge, and
+the bench changed the scan controls on a rising ``clk`` edge, so the netlist saw the TAP one state ahead and the
+root mux cut a clock pulse. With the bench of commit d64dc30, which drives both in the low phase of their clock,
+``signoff run signoff/hds_top.toml -D build=build/r9 --only lock,design,bench,gatesim`` passes 24 of 24
+gate-level runs. ``rst_n`` reaches the reset synchronizer's first scan flop without a port buffer, because the
+flow's port buffering counts a port that only reaches flops as buffered. The size check stays open (45,262 cells
+against 42,000). All three stand in ``signoff/pending``.
+
 Not checked
 -----------
 
 The ECO rounds and the finish of this run were started by hand with the make recipe's commands after the margin
-changed, so the earlier stages were not run again with the new margin in place; they do not read it.
+changed, so the earlier stages were not run again with the new margin in place; they do not read it. The
+sign-off run had not finished its remaining checks (ir, routing, clocks and the constraint checks) when the
+session's runs were stopped, so its verdict and record were not written.
