@@ -12,6 +12,28 @@ set core [$block getCoreArea]
 # a buffer at every switching port
 buffer_ports $held_ports
 
+# An asynchronous input reaches only its synchronizer's first flop, which buffer_ports counts as buffered. Each
+# gets a port buffer of its own at its pin, so that no port meets a cell of the logic directly.
+set dbu [$block getDbUnitsPerMicron]
+foreach name $asynchronous_inputs {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set buffer [insert_buffer -buffer_cell $port_buffer_master -net [$net getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name port_buffer_$name]
+  set_dont_touch $buffer
+  puts "top_cts: port buffer [get_full_name $buffer] at $name"
+}
+
 # root mux at the middle of the south edge
 # Synthesis may flatten hds_clock_mux into one gate, so the root is found as the cell that reads both clk and scan_clk.
 set clock_net [[$block findBTerm clk] getNet]

@@ -66,6 +66,7 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "hds_port"
 lef = "$build/hds_port/abstract/hds_port.lef"
 gds = "$build/hds_port/hds_port.gds"
+report = "$build/signoff/hds_port/report.json"
 lib = { slow = "$build/hds_port/abstract/hds_port_slow.lib", typical = "$build/hds_port/abstract/hds_port_typical.lib", fast = "$build/hds_port/abstract/hds_port_fast.lib" }
 
 [[macro]]
