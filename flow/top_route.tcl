@@ -35,7 +35,30 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # detailed route
-detailed_route -output_drc $results/9_route_drc.rpt -droute_end_iter $route_iterations \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+# A call that ends with violations left is followed by further calls, each going on from the wires of the last,
+# up to route_calls in all. The stage's checks then judge what is left.
+proc route_violations {report} {
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $file
+  }
+  return $count
+}
+for {set call 1} {$call <= $route_calls} {incr call} {
+  file delete -force $results/9_route_drc.rpt
+  detailed_route -output_drc $results/9_route_drc.rpt -droute_end_iter $route_iterations \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+  set left [route_violations $results/9_route_drc.rpt]
+  puts "top_route: detailed route call $call leaves $left violations"
+  if {$left == 0} {
+    break
+  }
+}
 
 save_stage 9_route

@@ -61,6 +61,7 @@ set eco_setup_margin 5
 set min_clock_routing_layer M4
 set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
 set route_iterations 64
+set route_calls 3
 
 # finish
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
