@@ -33,7 +33,7 @@ define simulate
 	@mkdir -p $(dir $(5))
 	@start=$$(date +%s); \
 	$(SIMULATOR) sim -nospecify --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) --top $(notdir $(1)) \
-	  tests/$(1).sv $(SIM_DIR)/cells.v $(3) $(2) $(4) > $(5) 2>&1; \
+	  +incdir+tests/common tests/$(1).sv $(SIM_DIR)/cells.v $(3) $(2) $(4) > $(5) 2>&1; \
 	status=$$?; \
 	summary=$$(grep -E "^(scan|bist|reset) hds_" $(5) | tail -1); \
 	echo "$${summary:-$(notdir $(1)): no result, see $(5)} ($$(( $$(date +%s) - start )) s)"; \
