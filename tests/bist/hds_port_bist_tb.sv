@@ -11,47 +11,7 @@ module hds_port_bist_tb;
   // context and the four payload macros are 256x128, the header pair 64x256
   localparam logic [MACROS-1:0] WIDE_MACROS = 7'b1111001;
 
-  logic         clk;
-  logic         rst_n;
-  logic         scan_en;
-  logic         scan_mode;
-  logic [15:0]  scan_in;
-  logic [15:0]  scan_out;
-  logic [255:0] rx_tdata;
-  logic [31:0]  rx_tkeep;
-  logic         rx_tlast;
-  logic         rx_tvalid;
-  logic         rx_tready;
-  logic [7:0]   rx_tuser_queue;
-  logic [7:0]   rx_tuser_hdr_len;
-  logic         wr_awvalid;
-  logic         wr_awready;
-  logic [47:0]  wr_awaddr;
-  logic [7:0]   wr_awlen;
-  logic         wr_wvalid;
-  logic         wr_wready;
-  logic [255:0] wr_wdata;
-  logic [31:0]  wr_wstrb;
-  logic         wr_wlast;
-  logic         wr_bvalid;
-  logic         wr_bready;
-  logic [1:0]   wr_bresp;
-  logic         cpl_valid;
-  logic         cpl_ready;
-  logic [127:0] cpl_entry;
-  logic         cfg_req_valid;
-  logic         cfg_req_ready;
-  logic         cfg_req_write;
-  logic [11:0]  cfg_req_addr;
-  logic [63:0]  cfg_req_wdata;
-  logic         cfg_rsp_valid;
-  logic [63:0]  cfg_rsp_rdata;
-  logic         cfg_rsp_error;
-  logic         bist_start;
-  logic         bist_busy;
-  logic         bist_done;
-  logic [6:0]   bist_fail;
-  logic [55:0]  bist_fail_addr;
+  `include "hds_port_ports.svh"
 
   hds_port dut (.*);
 
@@ -85,23 +45,7 @@ module hds_port_bist_tb;
     rst_n = 1'b0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
-    scan_in = '0;
-    rx_tdata = '0;
-    rx_tkeep = '0;
-    rx_tlast = 1'b0;
-    rx_tvalid = 1'b0;
-    rx_tuser_queue = '0;
-    rx_tuser_hdr_len = '0;
-    wr_awready = 1'b1;
-    wr_wready = 1'b1;
-    wr_bvalid = 1'b0;
-    wr_bresp = '0;
-    cpl_ready = 1'b1;
-    cfg_req_valid = 1'b0;
-    cfg_req_write = 1'b0;
-    cfg_req_addr = '0;
-    cfg_req_wdata = '0;
-    bist_start = 1'b0;
+    drive_idle(1'b1);
 
     // reset, then the context clear
     repeat (40) @(negedge clk);

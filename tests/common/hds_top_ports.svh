@@ -1,0 +1,82 @@
+  logic          clk;
+  logic          rst_n;
+  logic          scan_clk;
+  logic          scan_en;
+  logic          scan_mode;
+  logic [71:0]   scan_in;
+  logic [71:0]   scan_out;
+  logic          tck;
+  logic          tms;
+  logic          tdi;
+  logic          tdo;
+  logic          trst_n;
+
+  logic [255:0]  rx0_tdata, rx1_tdata, rx2_tdata, rx3_tdata;
+  logic [31:0]   rx0_tkeep, rx1_tkeep, rx2_tkeep, rx3_tkeep;
+  logic          rx0_tlast, rx1_tlast, rx2_tlast, rx3_tlast;
+  logic          rx0_tvalid, rx1_tvalid, rx2_tvalid, rx3_tvalid;
+  logic          rx0_tready, rx1_tready, rx2_tready, rx3_tready;
+  logic [7:0]    rx0_tuser_queue, rx1_tuser_queue, rx2_tuser_queue, rx3_tuser_queue;
+  logic [7:0]    rx0_tuser_hdr_len, rx1_tuser_hdr_len, rx2_tuser_hdr_len, rx3_tuser_hdr_len;
+
+  logic          wr0_awvalid, wr1_awvalid, wr2_awvalid, wr3_awvalid;
+  logic          wr0_awready, wr1_awready, wr2_awready, wr3_awready;
+  logic [47:0]   wr0_awaddr, wr1_awaddr, wr2_awaddr, wr3_awaddr;
+  logic [7:0]    wr0_awlen, wr1_awlen, wr2_awlen, wr3_awlen;
+  logic          wr0_wvalid, wr1_wvalid, wr2_wvalid, wr3_wvalid;
+  logic          wr0_wready, wr1_wready, wr2_wready, wr3_wready;
+  logic [255:0]  wr0_wdata, wr1_wdata, wr2_wdata, wr3_wdata;
+  logic [31:0]   wr0_wstrb, wr1_wstrb, wr2_wstrb, wr3_wstrb;
+  logic          wr0_wlast, wr1_wlast, wr2_wlast, wr3_wlast;
+  logic          wr0_bvalid, wr1_bvalid, wr2_bvalid, wr3_bvalid;
+  logic          wr0_bready, wr1_bready, wr2_bready, wr3_bready;
+  logic [1:0]    wr0_bresp, wr1_bresp, wr2_bresp, wr3_bresp;
+
+  logic          cq_awvalid;
+  logic          cq_awready;
+  logic [47:0]   cq_awaddr;
+  logic          cq_wvalid;
+  logic          cq_wready;
+  logic [511:0]  cq_wdata;
+  logic [63:0]   cq_wstrb;
+  logic          cq_wlast;
+  logic          cq_bvalid;
+  logic          cq_bready;
+  logic [1:0]    cq_bresp;
+
+  logic [63:0]   cfg_in_tdata;
+  logic          cfg_in_tvalid;
+  logic          cfg_in_tready;
+  logic          cfg_in_tlast;
+  logic [63:0]   cfg_out_tdata;
+  logic          cfg_out_tvalid;
+  logic          cfg_out_tready;
+  logic          cfg_out_tlast;
+
+  // idle inputs other than clk, rst_n and test mode, TAP held in reset
+  function automatic void drive_idle(input logic ready);
+    scan_clk = 1'b0;
+    scan_in = '0;
+    tck = 1'b0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    trst_n = 1'b0;
+    {rx0_tdata, rx1_tdata, rx2_tdata, rx3_tdata} = '0;
+    {rx0_tkeep, rx1_tkeep, rx2_tkeep, rx3_tkeep} = '0;
+    {rx0_tlast, rx1_tlast, rx2_tlast, rx3_tlast} = '0;
+    {rx0_tvalid, rx1_tvalid, rx2_tvalid, rx3_tvalid} = '0;
+    {rx0_tuser_queue, rx1_tuser_queue, rx2_tuser_queue, rx3_tuser_queue} = '0;
+    {rx0_tuser_hdr_len, rx1_tuser_hdr_len, rx2_tuser_hdr_len, rx3_tuser_hdr_len} = '0;
+    {wr0_awready, wr1_awready, wr2_awready, wr3_awready} = {4{ready}};
+    {wr0_wready, wr1_wready, wr2_wready, wr3_wready} = {4{ready}};
+    {wr0_bvalid, wr1_bvalid, wr2_bvalid, wr3_bvalid} = '0;
+    {wr0_bresp, wr1_bresp, wr2_bresp, wr3_bresp} = '0;
+    cq_awready = ready;
+    cq_wready = ready;
+    cq_bvalid = 1'b0;
+    cq_bresp = '0;
+    cfg_in_tdata = '0;
+    cfg_in_tvalid = 1'b0;
+    cfg_in_tlast = 1'b0;
+    cfg_out_tready = ready;
+  endfunction
