@@ -80,3 +80,14 @@ BIST start pin's reset (the scheduler's start register is in reset whenever the 
 write of a record flag that shows only with a reset of one or two cycles, below the 32-cycle minimum. The bench
 and coverage checks of this run read the bench of 776f260, which commit d64dc30 changed only in when it drives
 the scan controls and starts TAP scans. The gate-level runs and mutants read d64dc30.
+
+A second recording run on the same build, ``signoff run signoff/hds_port.toml -D build=build/r9 -j 4 --record``
+at commit 04ff300, read the bench of d64dc30 in every check and took 105 minutes beside a top layout run. It
+passed the same 28 checks with the same figures (``runs/signoff.csv`` unchanged), coverage 99.67% of lines and
+99.83% of branches, and mutants 28 of 30 with the same two survivors::
+
+   PASS  bench        15 of 15 items passed, 1857 s
+   PASS  coverage     3 of 3 items passed, 2795 s
+   PASS  gatesim      24 of 24 items passed, 4981 s
+   PASS  mutants      2 of 2 items passed, 6102 s
+   SIGNOFF PASS hds_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
