@@ -59,7 +59,7 @@ set eco_setup_margin 5
 
 # global and detailed route
 set min_clock_routing_layer M4
-set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+set layer_adjustments {M2 0.60 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
 set route_iterations 64
 set route_calls 3
 
