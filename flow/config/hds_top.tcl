@@ -1,6 +1,6 @@
 # floorplan
 set north_band 6.0
-set south_band 23.76
+set south_band 28.08
 set west_end 180.0
 set channel 8.0
 set macro_halo 2.0
@@ -59,7 +59,7 @@ set eco_setup_margin 5
 
 # global and detailed route
 set min_clock_routing_layer M4
-set layer_adjustments {M2 0.60 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
 set route_iterations 64
 set route_calls 3
 
