@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before any design work, by review
 who worked concrete cases through it. Rows DR-1 to DR-14 are the findings of that review. Rows SR-1 to SR-6 are
 the findings of a second review of the revised plan. Rows M-1 to M-3 are the counterexamples of the protocol
 models. Rows R-1 to R-5 are cases found while the RTL was written and run, each of which changed the plan, and
-rows R-6 to R-17 are faults that the bench runs, the netlist simulations and sign-off found, each fixed in the
+rows R-6 to R-18 are faults that the bench runs, the netlist simulations and sign-off found, each fixed in the
 RTL, the layout flow or the bench. Every fix is part of the specification. The last column names the bench run, model, simulation or layout run
 that covers the case. Bench runs are named as in the testbench (``+test=NAME``), netlist simulations by their make
 target, and layout runs by their records in runs/. "Pending" marks a check that has not run yet.
@@ -299,3 +299,11 @@ target, and layout runs by their records in runs/. "Pending" marks a check that 
      - serious
      - The tree stage delays each partition's clock pin to the top registers' mean arrival.
      - hds_top run 10 (flat func +12.1 ps, shift +14.5 ps, hold +6.8 ps)
+   * - R-18
+     - Detailed routing of the top. Under the west end of partition 0's pin field its configuration pins meet
+       the completion and configuration lanes of all four partitions, which run west through the south band
+       on M2, M4 and M6 only. With a 23.76 um band the router left 15 to 33 shorts beside the M5 strap vias,
+       and keeping more of M2 free pushed nets over the partition (setup -13.9 ps, 19 pins over the slew limit).
+     - serious
+     - The south band is 28.08 um tall, and the strip is 1137.5 x 189.5 um (6.0:1).
+     - hds_top run 11 (routed in one call, flat func +5.5 ps)

@@ -788,8 +788,11 @@ control logic. The first cut of the plan, with 170 x 118 um partitions and a 184
    width  = 4 x 170 + 3 x 8 + 184        = 888 um
 
 With 176 x 130 um partitions and a 180 um west end the strip becomes about 915 x 164 um, or 5.6:1. The
-synthesized partitions made it longer instead. With 241.3 x 132.8 um partitions and 9.3 um channels the routed
-top of the layout runs is 1,178.7 x 167.4 um, or 7.0:1, and the current partition netlist is wider again.
+synthesized partitions made it longer instead. At the frozen RTL the partition is 231.12 x 150.66 um, and the
+strip is 1137.5 x 189.5 um (6.0:1) with 8 um channels, a 6 um north band and a 28.08 um south band. The south
+band is taller than planned because every completion and configuration lane runs west through it under
+partition 0, where 23.76 um left the router short of horizontal tracks (hds_top run 11). Its height keeps the
+partitions on the 4.32 um grid of the top's M5 straps.
 
 .. list-table::
    :header-rows: 1
