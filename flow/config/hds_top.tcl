@@ -55,7 +55,7 @@ set scan_clock_buffer_distance 100
 set setup_margin 10
 set hold_margin 5
 # the routed rounds keep a few ps in hand for the sign-off timer's own extraction
-set eco_setup_margin 5
+set eco_setup_margin 10
 
 # global and detailed route
 set min_clock_routing_layer M4
