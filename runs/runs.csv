@@ -21,4 +21,5 @@ hds_top_9,61a0b71,hds_top,final,-0.4,-0.9,7.2,0,0,,"register stages at the west 
 hds_top_10,e71a713,hds_top,final,5.1,0.0,6.8,0,0,,"partition clock pins aligned (one BUFx4 each), ECO setup margin 5 ps; flat func +12.1, shift +14.5, hold +6.8; die 1137.5 x 185.2, SLVT 18.4%"
 hds_top_11a,46b5344,hds_top,route,-1.3,-1.3,6.5,0,15,,"rst_n port buffer; 23.76 um south band; three detailed route calls leave 33, 19, 15 shorts beside the M5 strap vias under partition 0's configuration pins"
 hds_top_11b,e6b2c1d,hds_top,final,-13.9,-48.4,7.3,0,0,,"M2 kept 60% free: routes close but nets detour over partition 0 (62 fF on 24 um), 19 pins over the slew limit; not used"
-hds_top_11,16da5c7,hds_top,final,4.5,0.0,7.2,0,0,153473,"south band 28.08 um, strip 1137.5 x 189.5 (6.0:1); routed in one call; flat func +5.5, shift +61.3, hold +7.2; SLVT 19.3%"
+hds_top_11c,16da5c7,hds_top,final,4.5,0.0,7.2,0,0,153473,"south band 28.08 um, strip 1137.5 x 189.5 (6.0:1); routed in one call; flat func +5.5, shift +61.3, hold +7.2; sign-off timer func SS -2.2 (cfg_out_tready)"
+hds_top_11,832745b,hds_top,final,10.1,0.0,7.8,0,0,153596,"as 11c with a 10 ps setup margin in the routed rounds; flat func +13.8, shift +64.0, hold +7.8"
