@@ -87,8 +87,8 @@ Top flow, func SS (ps)          +5.1       not run    -13.9      +4.5       +10.
 Flat, func SS (ps)              +12.1      not run    not run    +5.5       +13.8
 Flat, shift SS (ps)             +14.5      not run    not run    +61.3      +64.0
 Hold, worst, FF (ps)            +6.8       not run    +7.3       +7.2       +7.8
-Pins over the slew limit        0          not run    19         0          see below
-Sign-off timer, func SS (ps)    +4.0       not run    not run    -2.2       see below
+Pins over the slew limit        0          not run    19         0          0
+Sign-off timer, func SS (ps)    +4.0       not run    not run    -2.2       +3.8
 Strip height (um)               185.2      185.2      185.2      189.5      189.5
 =============================== ========== ========== ========== ========== ==========
 
@@ -96,26 +96,41 @@ Sign-off
 --------
 
 ``signoff run signoff/hds_top.toml -D build=build/r9d -j 12 --record`` on this layout, started at 21:24 with the
-bench of commit d64dc30. The lines it had printed when this record was committed::
+bench of commit d64dc30::
 
-   PASS  bench        17 of 17 items passed, 79 s
-   OPEN  size         1 of 2 items passed, 117 s
-   PASS  equiv        6 of 6 items passed, 224 s
    PASS  gatesim      24 of 24 items passed, 545 s
    PASS  mutants      2 of 2 items passed, 992 s
-   PASS  placement    4 of 4 items passed, 1586 s
    PASS  lvs          7 of 7 items passed, 2916 s
    PASS  power        3 of 3 items passed, 3237 s
+   PASS  drc          3 of 3 items passed, 3705 s
+   PASS  crossings    12 of 12 items passed, 5536 s
+   FAIL  ir           0 of 2 items passed, 6110 s
+           fail drop/VDD: 8.3064 % (at most 1.6), 58.1 mV at u_port0 (299.16, 106.224)
+           fail drop/VSS: 7.0821 % (at most 1.6), 49.6 mV at u_port1 (539.352, 105.84)
+   PASS  electrical   25 of 25 items passed, 6927 s
+   PASS  slack        78 of 78 items passed, 6933 s
+   PASS  corners      17 of 17 items passed, 6933 s
+
+The sign-off timer's worst slacks are +3.8 ps setup in func, capture and mbist at SS, +167.5 ps in shift at SS
+and +7.6 ps hold at FF, so the 10 ps margin leaves 3.8 ps at sign-off. The port buffer check passes. The size check
+stays open with 45,262 cells against at most 42,000.
+
+The static drop is the top's first. Its solver puts each partition's 78.6 mW at the partition, and the drop is
+worst there: 58.1 mV of VDD at partition 0, with 20.9 mV on average over the strip. Along the strip the worst
+drop of each 50 um stretch is 16 to 29 mV over the west end and 57 to 58 mV under the middle of each partition.
+The partition's 35 M6 supply stripes meet the top's M7 straps every 10.8 um, so the limit is the top's mesh above
+them: M8 and M9 straps of 1.6 um at 25 and 50 um pitch, at 0.4 ohm a square, carry about 0.66 A from bumps 50 um
+apart. Wider M8 and M9 straps are the next change, and they need another layout run of the top. Both misses stand
+in ``signoff/pending``.
 
 Mutants were caught 26 of 30 (control 17 of 20), as in run 10. The survivors are a high bit of a 32-bit drop
 counter in partition 1 (20 bits are never reached), bit 1 of the scan-mode shadow of one ring pointer macro, the
 last stage of the reset pipeline, a bit of an error record field and the error count's reset in partition 2's
-write master, the write master's readback bypass, and a header macro's chip enable held on outside BIST. The
-size check stays open with 45,262 cells against at most 42,000. The quick run on run 11c
-(``--only slack,electrical``) is described above; the other checks of this run had not reported yet.
+write master, the write master's readback bypass, and a header macro's chip enable held on outside BIST.
 
 Not checked
 -----------
 
 Run 11b's second func ECO round was tried by hand only, to see whether the setup miss would close (it did, at
-+5.0 ps); its slew misses remained. The drop of the taller strip is judged by the sign-off run alone.
++5.0 ps). Its slew misses remained. No earlier top run had reached the drop check, so whether the taller strip
+changed the drop is not known.
