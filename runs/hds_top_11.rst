@@ -120,8 +120,14 @@ worst there: 58.1 mV of VDD at partition 0, with 20.9 mV on average over the str
 drop of each 50 um stretch is 16 to 29 mV over the west end and 57 to 58 mV under the middle of each partition.
 The partition's 35 M6 supply stripes meet the top's M7 straps every 10.8 um, so the limit is the top's mesh above
 them: M8 and M9 straps of 1.6 um at 25 and 50 um pitch, at 0.4 ohm a square, carry about 0.66 A from bumps 50 um
-apart. Wider M8 and M9 straps are the next change, and they need another layout run of the top. Both misses stand
-in ``signoff/pending``.
+apart. Both misses stand in ``signoff/pending``.
+
+A trial layout in ``build/r9e`` tested the mesh by hand and was not committed. It used the flow of this run with
+M8 and M9 straps of 2.0 um (the kit's widest) at 10 um pitch, and ``signoff run --only ir`` on a copy of the
+configuration with that layout's bump points. VDD then dropped 3.59% at the worst point, the node of partition 1,
+where the solver takes the partition's current. The worst top cell dropped 1.76% and the average 2.25 mV. The
+finish of that trial met setup at +9.1 ps. So the denser mesh removes most of the drop, but the partitions'
+connection needs more than the mesh. The VSS half of the trial had not finished when this record was written.
 
 Mutants were caught 26 of 30 (control 17 of 20), as in run 10. The survivors are a high bit of a 32-bit drop
 counter in partition 1 (20 bits are never reached), bit 1 of the scan-mode shadow of one ring pointer macro, the
