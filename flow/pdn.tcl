@@ -21,18 +21,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# top mesh, power only above M6
-# M6 to M7 and M8 to M9 cuts are spread to the deck's spacing, wider than the via rule's default.
+# the top's mesh above M6, and its joints to the partitions
 if {$design eq "hds_top"} {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.16 -extend_to_core_ring
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 25.0 -offset 5.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
-  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-  add_pdn_connect -grid core -layers {M7 M8}
-  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-  define_pdn_grid -name partitions -macro -cells $partition_master -halo 0
-  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+  source [file join [file dirname [info script]] top_pdn.tcl]
 }
 
 # macro supply pins on M4 meet the M5 straps
