@@ -10,7 +10,7 @@ include tools/tools.mk
 -include tools/sim.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci bench bench-port bench-top synth-port synth-top equivalence-port equivalence-port-scan \
+.PHONY: ir-spread-top ir-spread-top-lumped all ci bench bench-port bench-top synth-port synth-top equivalence-port equivalence-port-scan \
 	place-port place-top abstract-port finish-port finish-top check-floorplan check-floorplan-top \
 	early-port early-top model signoff signoff-port signoff-top signoff-scripts vt-share vt-share-final FORCE
 
@@ -199,11 +199,25 @@ signoff: signoff-port signoff-top signoff-scripts
 
 # the project's own checks of what the sign-off command does not measure, on the final netlists
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-top vt-share-final flat-timing scan-sim-port scan-sim-top \
-	bist-sim-port bist-sim-top xsim-port xsim-top
+	bist-sim-port bist-sim-top xsim-port xsim-top ir-spread-top
 FINAL_NETLISTS := NETLIST_PORT=$(PORT_DIR)/10_final.v NETLIST_TOP=$(TOP_DIR)/10_final.v
 
 vt-share-final: $(PORT_DIR)/10_final.def $(TOP_DIR)/10_final.def
 	python3 scripts/vt_share.py --max 25 $(PORT_DIR)/10_final.v $(TOP_DIR)/10_final.v
+
+# The top's static drop with each partition's current drawn along its supply pins, where the sign-off
+# solver draws it at the middle of each pin (scripts/ir_spread.py). It reads the powers of the sign-off runs.
+IR_SPREAD_DIR := $(BUILD)/ir_spread
+ir-spread-top: $(TOP_DIR)/10_final.def
+	python3 scripts/ir_spread.py --def $< $(addprefix --lef ,$(LEF_FILES) $(PORT_VIEW_LEF)) \
+	  --partition-report $(SIGNOFF_DIR)/hds_port/report.json --instances $(SIGNOFF_DIR)/hds_top/power/instances.tsv \
+	  --bumps signoff/hds_top_bumps.toml --rc $(PLATFORM_DIR)/setRC.tcl --out $(IR_SPREAD_DIR)
+
+# the same with each stripe's current at its middle, as the sign-off solver draws it: this reading fails
+ir-spread-top-lumped: $(TOP_DIR)/10_final.def
+	python3 scripts/ir_spread.py --def $< $(addprefix --lef ,$(LEF_FILES) $(PORT_VIEW_LEF)) --step 1000 \
+	  --partition-report $(SIGNOFF_DIR)/hds_port/report.json --instances $(SIGNOFF_DIR)/hds_top/power/instances.tsv \
+	  --bumps signoff/hds_top_bumps.toml --rc $(PLATFORM_DIR)/setRC.tcl --out $(IR_SPREAD_DIR).lumped
 
 signoff-scripts: finish-port finish-top
 	@passed=0; failed=0; \
