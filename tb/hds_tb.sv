@@ -1144,6 +1144,15 @@ module hds_tb;
       for (int p = 0; p < PORTS; p++)
         send(p, 1 + i % 2, $urandom_range(80), $urandom_range(300, 1));
     drain();
+
+    // Every burst fails and each packet has bytes in one stream only, so each burst extends the merged range
+    // of its stream and a packet is reported only through the range that holds its own lines.
+    for (int p = 0; p < PORTS; p++)
+      hosts[p].error_percent = 100;
+    for (int i = 0; i < 240; i++)
+      for (int p = 0; p < PORTS; p++)
+        send(p, 1, (i % 2 == 0) ? 64 : 0, $urandom_range(60, 1));
+    drain();
     $display("errors: %0d of %0d write bursts and %0d of %0d completion lines answered with an error",
              hosts[0].error_bursts + hosts[1].error_bursts + hosts[2].error_bursts +
              hosts[3].error_bursts, hosts[0].bursts + hosts[1].bursts + hosts[2].bursts +
@@ -1213,10 +1222,54 @@ module hds_tb;
     drive_scan(1'b0, 1'b0);
     start(32);
     set_ready(100);
+    errored_reset(0);
+    pulse_reset(32);
+    errored_reset(1);
+    finish();
+  endtask
+
+  // The oldest packet waits for its line of the slow stream at FLUSH_TIME 1023 while every burst of the other
+  // stream fails, so each error list of that stream still holds a range when the reset comes. No packet after
+  // the reset may be flagged.
+  task automatic errored_reset(int slow);
+    configure_traffic_queues();
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_write(p, hds_ref::FLUSH_TIME, 64'd1023);
+      queue_setup(p, 7, 1 << 20, 1 << 20, 0, 65535);
+      hosts[p].error_percent = 100;
+    end
+    for (int i = 0; i < 40; i++)
+      for (int p = 0; p < PORTS; p++)
+        send(p, 7, (slow == 0) ? 2 : 62, 64);
+    wait_errors(4);
+    if (model.outstanding_completions == 0)
+      model.fail("no completion waiting at the reset after errored bursts");
+    pulse_reset(32);
+    for (int p = 0; p < PORTS; p++)
+      hosts[p].error_percent = 0;
     configure_traffic_queues();
     mixed_traffic(20, 400);
     drain();
-    finish();
+  endtask
+
+  // errored responses on every port since the call
+  task automatic wait_errors(int count);
+    int limit;
+    bit waiting;
+    bit [31:0] mark [PORTS];
+    for (int p = 0; p < PORTS; p++)
+      mark[p] = model.counter[p][hds_ref::CNT_WR_ERR - 8];
+    limit = 5000;
+    do begin
+      @(posedge clk);
+      limit--;
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (model.counter[p][hds_ref::CNT_WR_ERR - 8] - mark[p] < 32'(count))
+          waiting = 1;
+    end while (waiting && limit > 0);
+    if (limit == 0)
+      model.fail($sformatf("fewer than %0d errored responses on a port", count));
   endtask
 
   // Context commands with scan_mode at 1 and scan_en at 0, as in capture. The context macro is blocked and
@@ -1581,6 +1634,13 @@ module hds_tb;
     for (int i = 0; i < 200; i++)
       for (int p = 0; p < PORTS; p++)
         send(p, 50 + i % 2, $urandom_range(40), $urandom_range(64, 1));
+    drain();
+
+    // Longer packets at the same response time. The stored records then often run out while new ones still
+    // arrive, which is when a spill line may bypass the record regions.
+    for (int i = 0; i < 300; i++)
+      for (int p = 0; p < PORTS; p++)
+        send(p, 50 + i % 2, $urandom_range(60), $urandom_range(200, 1));
     drain();
 
     // a slow stream of 8 bytes per packet completes each line 6 cycles after its first byte, so a FLUSH_TIME
