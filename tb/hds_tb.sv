@@ -17,6 +17,7 @@ module hds_tb;
 
   // reset pipeline, context and pointer clear, ready registers
   localparam int READY_CYCLES = 8 + 256 + 4;
+  localparam int CLEAR_CYCLES = 256;
 
   // w0 and up r0 w1 over 256 words, and the first read of up r1 w0
   localparam int RESTART_CYCLES = 256 + 2 * 256 + 1;
@@ -240,6 +241,7 @@ module hds_tb;
   int      slowest_ready;
   bit      window_failed;
   logic [4:0] release_offers;
+  bit      early_failed;
 
   // ingress state
   hds_ref::packet_t send_queue [PORTS][$];
@@ -329,10 +331,19 @@ module hds_tb;
   endfunction
 
   function void check_ready_after_reset();
+    logic [4:0] ready_now;
     if (ready_seen === 5'b11111)
       return;
-    ready_seen |= {cfg_in_tready === 1'b1, rx_tready[3] === 1'b1, rx_tready[2] === 1'b1,
-                   rx_tready[1] === 1'b1, rx_tready[0] === 1'b1};
+    ready_now = {cfg_in_tready === 1'b1, rx_tready[3] === 1'b1, rx_tready[2] === 1'b1,
+                 rx_tready[1] === 1'b1, rx_tready[0] === 1'b1};
+
+    // the contexts and ring pointers clear for 256 cycles with every input held off
+    if (since_release < CLEAR_CYCLES && ready_now !== '0 && !early_failed) begin
+      model.fail($sformatf("ready outputs %b high %0d cycles after reset, within the %0d-cycle clear",
+                           ready_now, since_release, CLEAR_CYCLES));
+      early_failed = 1;
+    end
+    ready_seen |= ready_now;
     since_release++;
     if (ready_seen === 5'b11111 && since_release > slowest_ready)
       slowest_ready = since_release;
@@ -587,6 +598,7 @@ module hds_tb;
         release_offers = {cfg_in_tvalid, rx_tvalid[3], rx_tvalid[2], rx_tvalid[1], rx_tvalid[0]};
         since_release = 0;
         ready_seen = '0;
+        early_failed = 0;
       end
       low_count = 0;
       window_failed = 0;
@@ -1752,6 +1764,7 @@ module hds_tb;
     low_count = 0;
     since_release = 0;
     ready_seen = '1;
+    early_failed = 0;
     slowest_ready = 0;
     window_failed = 0;
     release_offers = '0;
