@@ -460,14 +460,28 @@ module hds_top (
   logic        router_out_tready;
   logic        router_out_tlast;
 
+  // The input slice would take two beats while the ring pointers clear or BIST runs, so it is shut then and
+  // cfg_in_tready stays low, as the router's own ready does.
+  logic cfg_in_open;
+  logic cfg_in_slice_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (!top_rst_n)
+      cfg_in_open <= 1'b0;
+    else
+      cfg_in_open <= !hold;
+  end
+
+  assign cfg_in_tready = cfg_in_slice_ready && cfg_in_open;
+
   hds_slice #(
     .WIDTH        (65),
     .CONTROL_BITS (1)
   ) u_cfg_in_slice (
     .clk       (core_clk),
     .rst_n     (top_rst_n),
-    .in_valid  (cfg_in_tvalid),
-    .in_ready  (cfg_in_tready),
+    .in_valid  (cfg_in_tvalid && cfg_in_open),
+    .in_ready  (cfg_in_slice_ready),
     .in_data   ({cfg_in_tlast, cfg_in_tdata}),
     .out_valid (router_in_tvalid),
     .out_ready (router_in_tready),
