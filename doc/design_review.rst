@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before any design work, by review
 who worked concrete cases through it. Rows DR-1 to DR-14 are the findings of that review. Rows SR-1 to SR-6 are
 the findings of a second review of the revised plan. Rows M-1 to M-3 are the counterexamples of the protocol
 models. Rows R-1 to R-5 are cases found while the RTL was written and run, each of which changed the plan, and
-rows R-6 to R-18 are faults that the bench runs, the netlist simulations and sign-off found, each fixed in the
+rows R-6 to R-20 are faults that the bench runs, the netlist simulations and sign-off found, each fixed in the
 RTL, the layout flow or the bench. Every fix is part of the specification. The last column names the bench run, model, simulation or layout run
 that covers the case. Bench runs are named as in the testbench (``+test=NAME``), netlist simulations by their make
 target, and layout runs by their records in runs/. "Pending" marks a check that has not run yet.
@@ -307,3 +307,18 @@ target, and layout runs by their records in runs/. "Pending" marks a check that 
      - serious
      - The south band is 28.08 um tall, and the strip is 1137.5 x 189.5 um (6.0:1).
      - hds_top run 11 (routed in one call, flat func +5.5 ps)
+   * - R-19
+     - Static drop of the top. M8 and M9 straps of 1.6 um at 25 and 50 um pitch carried the four partitions'
+       314 mW from the bumps, and the drop reached 8.31% of VDD at a partition against at most 1.6%. The bump
+       generator also placed three rows where four fit.
+     - serious
+     - M8 and M9 straps of 2.0 um at 10 um pitch, four rows of bumps with a feed point every 2 um under each
+       pad.
+     - hds_top run 12, ``make ir-spread-top``
+   * - R-20
+     - Reset of the top. The configuration input slice took beats while the router was held, so
+       ``cfg_in_tready`` rose 5 cycles after reset, inside the 256-cycle ring pointer clear, and would do so in
+       BIST.
+     - minor
+     - A register of the router's hold shuts the slice's input and ``cfg_in_tready``.
+     - every bench run (no ready output within the clear)

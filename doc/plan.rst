@@ -832,6 +832,30 @@ rails, M5 and M6 straps and its supply pins on M6. The top adds M7 straps joined
 and M9 mesh fed from VDD and VSS bumps at 50 um pitch over the whole strip. The bump sites are given to sign-off
 as the feed points.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Top layer
+     - Width
+     - Pitch of each net
+     - Joined to
+   * - M7 (vertical)
+     - 0.544 um
+     - 10.8 um
+     - partition M6 pins, top M6 straps
+   * - M8 (horizontal)
+     - 2.0 um
+     - 10 um
+     - M7 and M9
+   * - M9 (vertical)
+     - 2.0 um
+     - 10 um
+     - bumps (16 um pads), 92 of each net in four rows
+
+2.0 um is the widest strap that the M8 and M9 rules allow. With 1.6 um straps at 25 and 50 um pitch the top's
+drop was 8.31% (runs/hds_top_11.rst).
+
 The static IR drop target is 3% per rail at 1.25 times the power of line-rate 65-byte packets on all four ports.
 Drop is linear in power, so at the workload's own power, which sign-off uses, the limit is::
 
