@@ -23,3 +23,5 @@ hds_top_11a,46b5344,hds_top,route,-1.3,-1.3,6.5,0,15,,"rst_n port buffer; 23.76 
 hds_top_11b,e6b2c1d,hds_top,final,-13.9,-48.4,7.3,0,0,,"M2 kept 60% free: routes close but nets detour over partition 0 (62 fF on 24 um), 19 pins over the slew limit; not used"
 hds_top_11c,16da5c7,hds_top,final,4.5,0.0,7.2,0,0,153473,"south band 28.08 um, strip 1137.5 x 189.5 (6.0:1); routed in one call; flat func +5.5, shift +61.3, hold +7.2; sign-off timer func SS -2.2 (cfg_out_tready)"
 hds_top_11,832745b,hds_top,final,10.1,0.0,7.8,0,0,153596,"as 11c with a 10 ps setup margin in the routed rounds; flat func +13.8, shift +64.0, hold +7.8"
+hds_top_12,4efb0a2,hds_top,final,8.2,0.0,7.2,0,0,153328,"M8 and M9 2.0 um at 10 um pitch, four rows of bumps; flat func +14.4, shift +85.4, hold +7.2; own drop check 0.62% at a partition, 0.71% at a top cell"
+hds_top_13,cafcb58,hds_top,final,7.7,0.0,8.0,0,0,153204,"cfg_in_tready held low through the clear; flat func +7.8, shift +48.0, hold +8.0; SLVT 12.1%"
