@@ -71,9 +71,18 @@ and its worst hold slack is +7.7 ps at FF. The bench at this commit passes all 1
 99.89% of branches covered and 27 of 30 mutants caught (control 19 of 20), in ``signoff run --only
 bench,coverage,mutants``.
 
+The drop check ran alone on this layout as well (``--only ir``, started at 04:59), followed by ``make
+ir-spread-top``, with the same figures as run 12::
+
+   fail drop/VDD: 3.5531 % (at most 1.6), 24.9 mV at u_port1 (539.352, 106.224)
+   fail drop/VSS: 3.1783 % (at most 1.6), 22.2 mV at u_port1 (539.352, 105.84)
+   VDD u_port2: worst 0.62% (4.3 mV), mean 0.42% over 1855 sinks: pass
+   VDD top cells: worst 0.71% (5.0 mV) at u_cpl_agg.port_line\[1\].u_line.u_pointer.u_macro (133.7700, 165.8880): pass
+   ir_spread: PASS
+
 Not checked
 -----------
 
-No full sign-off run was made on this layout, so its drop, DRC, LVS, power, crossings, clocks and the SDC audits
-are those of run 12 at most, which has the same grid and floorplan. The drop of run 12 is given in
-runs/hds_top_12.rst.
+No full sign-off run was made on this layout, so its DRC, LVS, power, crossings, clocks and the SDC audits are
+those of run 12 at most, which has the same grid and floorplan. A full run of the top takes more than six hours
+here, most of it in the SDC audits, so it must start at the beginning of a working day.
