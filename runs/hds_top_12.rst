@@ -100,7 +100,7 @@ Sign-off
 Lock, design, coverage, structure, the RTL check, placement, grid and parasitics passed as well. DRC passes with
 the new M8 and M9 straps and their vias. The worst setup path in the sign-off timer's func report at SS has +3.9 ps,
 and the worst hold path at FF +7.1 ps. After corners the run audits the SDC of each mode in one session at a time,
-and each took about an hour (capture 03:37 to 04:36, shift until about 05:15), so its drop, clock, SDC, level and
+and each took an hour or more (capture 03:37 to 04:36, shift 04:36 to 05:47, mbist from 05:47), so its drop, clock, SDC, level and
 goal checks and its record had not come when this record was written.
 
 The drop check ran alone on the same layout (``--only ir``, started at 04:36, same commit)::
