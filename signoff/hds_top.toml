@@ -1,5 +1,8 @@
 include = ["signoff/hds_top.limits.toml", "signoff/hds_top_bumps.toml"]
 design = "designs/hds_top.json"
+# The top's SDC audits run one OpenROAD session for each mode side by side with the DRC windows, and the func
+# audit had not ended within 60 minutes, the time-out at the default patience of 3, on hds_top run 14.
+patience = 8
 
 [vars]
 build = "build"
