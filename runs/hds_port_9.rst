@@ -91,3 +91,19 @@ passed the same 28 checks with the same figures (``runs/signoff.csv`` unchanged)
    PASS  gatesim      24 of 24 items passed, 4981 s
    PASS  mutants      2 of 2 items passed, 6102 s
    SIGNOFF PASS hds_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A whole run at commit 609ec41, ``signoff run signoff/hds_port.toml -D build=build/r12 -j 8`` (``build/r12/hds_port``
+is a copy of ``build/r9/hds_port``), was made because the top's ``levels`` check had found the run above older
+than commit cafcb58, which changed ``rtl/top/hds_top.sv``, one of the files that the partition's run hashes. It ran
+from 11:42 to 13:05 beside the top's sign-off runs and passed 29 checks, with the figures of
+``runs/signoff.csv`` within 2% (``record``, 16 of 16). The bench of this commit covers 100% of lines and of
+branches, and mutants are caught 28 of 30 (control 20 of 20), with the same two survivors::
+
+   PASS  bench        15 of 15 items passed, 159 s
+   PASS  coverage     3 of 3 items passed, 201 s
+   PASS  gatesim      24 of 24 items passed, 2830 s
+   PASS  mutants      2 of 2 items passed, 3190 s
+   PASS  sdc          38 of 38 items passed, 4321 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=78.572 period_ns=1 setup_slack_ns=0.01112 hold_slack_ns=0.008385 ...
+   SIGNOFF PASS hds_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -101,9 +101,27 @@ Two failures are not in the layout:
   hashed every RTL file of the project, and commit cafcb58 later changed ``rtl/top/hds_top.sv``. The partition's
   layout is unchanged, so it needs a new whole run, not a new layout.
 
-Second whole run, at commit 609ec41 with ``patience = 8``, started at 11:42 with ``-j 7``, beside a whole run of
-the partition (``signoff run signoff/hds_port.toml -D build=build/r12 -j 8``, into its own folder) on the unchanged
-layout of hds_port run 9: neither had ended when this record was written.
+Second and third whole runs, at commit 609ec41 with ``patience = 8``:
+
+- The second started at 11:42 with ``-j 7``, beside a whole run of the partition and a CI dry run of the checkout.
+  At about 11:52 the kernel ran out of memory and killed the sign-off command of the top (``Out of memory: Killed
+  process 15056 (python3)``, 7.6 GB resident), after it had passed lock, design, structure, the bench, placement
+  and crossings. The command's memory estimate covers only its own steps, so two whole runs and a CI run on one
+  machine of 47 GB are too many.
+- The third started at 12:13 with ``-j 6`` beside the partition's run. By 13:13 it had passed lock, design,
+  structure, the bench (17 of 17), placement, crossings, the RTL check, equivalence, grid, coverage, power,
+  parasitics, electrical rules, gate-level simulation, slack (78 of 78), corners, LVS, macros and routing, with
+  size and the drop open as in the first run. With six cores its DRC had drawn 63 of 434 windows in 40 minutes
+  and two of the four SDC audits had not started, so it could not end within the working day, and it was left
+  running without a verdict.
+
+The partition's whole run at commit 609ec41 on its unchanged layout (``signoff run signoff/hds_port.toml -D
+build=build/r12 -j 8``) ended at 13:05 in ``SIGNOFF PASS hds_port: 29 passed`` (runs/hds_port_9.rst), and
+``build/r12/signoff/hds_port`` now points at it, so ``levels`` has a current partition run to read.
+
+So the top has no whole run that passed the SDC audits, constrained, exceptions, clocks and levels. The next whole
+run should have the machine to itself with ``-j 12``: the first run needed 91 minutes that way, and the func
+audit needs more than 60 of them.
 
 Not checked
 -----------
