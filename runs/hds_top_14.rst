@@ -112,8 +112,8 @@ Second and third whole runs, at commit 609ec41 with ``patience = 8``:
   structure, the bench (17 of 17), placement, crossings, the RTL check, equivalence, grid, coverage, power,
   parasitics, electrical rules, gate-level simulation, slack (78 of 78), corners, LVS, macros and routing, with
   size and the drop open as in the first run. With six cores its DRC had drawn 63 of 434 windows in 40 minutes
-  and two of the four SDC audits had not started, so it could not end within the working day, and it was left
-  running without a verdict.
+  and two of the four SDC audits had not started, so it could not end within the working day, and it was stopped
+  at 13:14 without a verdict.
 
 The partition's whole run at commit 609ec41 on its unchanged layout (``signoff run signoff/hds_port.toml -D
 build=build/r12 -j 8``) ended at 13:05 in ``SIGNOFF PASS hds_port: 29 passed`` (runs/hds_port_9.rst), and
