@@ -19,6 +19,11 @@ module hds_tb;
   localparam int READY_CYCLES = 8 + 256 + 4;
   localparam int CLEAR_CYCLES = 256;
 
+  // Every branch leaves reset in the same cycle, so the first ready after a release is exact: the synchronizer
+  // and the pipeline take 4 cycles, the clear 256, and the ready registers 2 in a partition and 1 at the top.
+  localparam int RX_READY_FIRST = 4 + CLEAR_CYCLES + 2;
+  localparam int CFG_READY_FIRST = 4 + CLEAR_CYCLES + 1;
+
   // w0 and up r0 w1 over 256 words, and the first read of up r1 w0
   localparam int RESTART_CYCLES = 256 + 2 * 256 + 1;
 
@@ -341,6 +346,14 @@ module hds_tb;
     if (since_release < CLEAR_CYCLES && ready_now !== '0 && !early_failed) begin
       model.fail($sformatf("ready outputs %b high %0d cycles after reset, within the %0d-cycle clear",
                            ready_now, since_release, CLEAR_CYCLES));
+      early_failed = 1;
+    end
+
+    // a branch that leaves reset early shows as a ready ahead of its cycle
+    if (!early_failed && ((since_release < RX_READY_FIRST && ready_now[3:0] !== '0) ||
+                          (since_release < CFG_READY_FIRST && ready_now[4]))) begin
+      model.fail($sformatf("ready outputs %b high %0d cycles after reset, ahead of cycle %0d (rx) or %0d (cfg_in)",
+                           ready_now, since_release, RX_READY_FIRST, CFG_READY_FIRST));
       early_failed = 1;
     end
     ready_seen |= ready_now;
