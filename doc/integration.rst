@@ -26,7 +26,9 @@ safe only because the host interface is reset with it.
 
 After reset the block clears its queue contexts and ring pointers, which takes 256 cycles. Until then
 ``rxN_tready`` and ``cfg_in_tready`` stay low, so an access in the first cycle after reset simply waits. Every
-queue starts disabled with no credit, so software must program the contexts before traffic is accepted.
+branch of the reset pipeline releases in the same cycle, so the first ready is at a fixed cycle after ``rst_n``
+rises: 261 cycles for ``cfg_in_tready`` and 262 for every ``rxN_tready``, whose partitions add one ready register.
+Every queue starts disabled with no credit, so software must program the contexts before traffic is accepted.
 
 ``trst_n`` resets the TAP alone. It can be pulsed at any time without disturbing traffic or BIST results, and it
 never starts a BIST run. It must be held low in shift and capture.
