@@ -8,7 +8,7 @@ hds_port,exceptions,17
 hds_port,hold_slack_ns,0.008385
 hds_port,multicycles,19
 hds_port,period_ns,1
-hds_port,power_mw,78.5736
+hds_port,power_mw,78.5718
 hds_port,setup_slack_ns,0.01112
 hds_port,synth_cells,61884
 hds_port,timed_endpoints,122378
