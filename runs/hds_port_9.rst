@@ -107,3 +107,39 @@ branches, and mutants are caught 28 of 30 (control 20 of 20), with the same two 
    PASS  record       16 of 16 items passed, 0 s
    figures: ... power_mw=78.572 period_ns=1 setup_slack_ns=0.01112 hold_slack_ns=0.008385 ...
    SIGNOFF PASS hds_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Rebuilt on a new machine
+------------------------
+
+The machine was replaced, with every build lost, so ``make BUILD=build/r15 NUM_THREADS=8 finish-port views-port``
+rebuilt the partition from commit d1b0fd6. Synthesis gave 61,884 cells as before, and the final netlist has
+70,756 cells with an SLVT share of 5.4%, as in run 9. The own checks on this build pass: ``check-floorplan``
+(utilization 43.4% of the core less the macros, 16 chains of 898 to 899 flops), the scan shift and capture of all
+16 chains with 0 unknown bits, BIST clean and with a faulty 256x128 model, and the reset check of 17 control
+outputs.
+
+Two whole runs followed on this build:
+
+- ``signoff run signoff/hds_port.toml -j 8 --record`` at commit d1b0fd6, with ``build`` set to the build folder's
+  absolute path outside the checkout, from 14:17 to 15:42, ended in ``SIGNOFF PASS hds_port: 28 passed``. Every recorded figure repeated but power
+  (78.5718 mW in place of 78.5736 mW), which commit 3796978 recorded. The top's ``levels`` check could not use this
+  run (``no run of its own has judged this GDS``): with a build folder outside the checkout, the command lists the
+  GDS and DEF of the build among neither its inputs nor their digests. A run given ``-D build=build/r15``, a path
+  inside the checkout through the ``build`` link, lists both.
+- ``signoff run signoff/hds_port.toml -D build=build/r15 -j 10`` at commit 3796978, with the bench check of the
+  first ready cycle after reset (commit fd154e5), from 15:45 to 16:42::
+
+     PASS  bench        15 of 15 items passed, 99 s
+     PASS  coverage     3 of 3 items passed, 104 s
+     PASS  slack        72 of 72 items passed, 1937 s
+     PASS  gatesim      24 of 24 items passed, 2051 s
+     PASS  mutants      2 of 2 items passed, 2356 s
+     PASS  ir           2 of 2 items passed, 2446 s
+     PASS  sdc          38 of 38 items passed, 3368 s
+     PASS  record       16 of 16 items passed, 0 s
+     figures: ... power_mw=78.572 period_ns=1 setup_slack_ns=0.01112 hold_slack_ns=0.008385 ...
+     SIGNOFF PASS hds_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Setup slack is +51.5 ps at SS in func, capture and mbist and +11.1 ps in shift, hold slack +8.4 ps at FF and
+  +24.8 ps at SS, the drop 0.29% and power 78.57 mW. Coverage is 100% of lines and branches, and mutants are
+  caught 28 of 30 (control 20 of 20), with the same two survivors as before.
