@@ -121,11 +121,11 @@ outputs.
 Two whole runs followed on this build:
 
 - ``signoff run signoff/hds_port.toml -j 8 --record`` at commit d1b0fd6, with ``build`` set to the build folder's
-  absolute path outside the checkout, from 14:17 to 15:42, ended in ``SIGNOFF PASS hds_port: 28 passed``. Every recorded figure repeated but power
-  (78.5718 mW in place of 78.5736 mW), which commit 3796978 recorded. The top's ``levels`` check could not use this
-  run (``no run of its own has judged this GDS``): with a build folder outside the checkout, the command lists the
-  GDS and DEF of the build among neither its inputs nor their digests. A run given ``-D build=build/r15``, a path
-  inside the checkout through the ``build`` link, lists both.
+  absolute path outside the checkout, from 14:17 to 15:42, ended in ``SIGNOFF PASS hds_port: 28 passed``. Every
+  recorded figure repeated but power (78.5718 mW in place of 78.5736 mW), which commit 3796978 recorded. The top's
+  ``levels`` check could not use this run (``no run of its own has judged this GDS``): with a build folder outside
+  the checkout, the command lists the GDS and DEF of the build among neither its inputs nor their digests. A run
+  given ``-D build=build/r15``, a path inside the checkout through the ``build`` link, lists both.
 - ``signoff run signoff/hds_port.toml -D build=build/r15 -j 10`` at commit 3796978, with the bench check of the
   first ready cycle after reset (commit fd154e5), from 15:45 to 16:42::
 
