@@ -128,3 +128,66 @@ Not checked
 
 The decaps have no Liberty view in the kit, so the power check counts no leakage for them, like the fillers. The
 DRC deck ran on 434 of the die's 2,166 windows, as the command draws them.
+
+Rebuilt on a new machine, and a whole run to its verdict
+--------------------------------------------------------
+
+The machine was replaced, with every build lost. ``make BUILD=build/r15 NUM_THREADS=8 finish-top`` rebuilt the
+top at commit d1b0fd6 against the partition rebuilt in the same folder (runs/hds_port_9.rst). The flow's figures
+repeat run 14 to the digit (``report-top``: func SS +7.6 ps, shift SS +44.3 ps, hold +21.6 ps at SS and +8.0 ps at
+FF), as do the flat timing, the SLVT share (12.1% of 64,583 cells) and the chains (8 of 1,543 to 1,544), and the
+layout picture is the same file. The own checks on this build pass: ``check-floorplan-top``, the scan shift of all
+72 chains with 0 unknown bits, BIST clean and with a faulty 256x128 model, the reset check of 28 control outputs,
+and ``ir-spread-top`` (VDD 0.62% at a partition and 0.71% at the worst top cell, VSS 0.53% and 0.58%).
+
+``signoff run signoff/hds_top.toml -D build=build/r15 -j 12 --record`` at commit 3796978, with the partition's
+whole run of the same commit under ``build/r15/signoff/hds_port``, ran alone on the machine from 16:44 to 18:35
+(111 minutes). The four SDC audits ran side by side from 17:04 to 18:32 and ended within ``patience = 8``::
+
+   PASS  bench        17 of 17 items passed, 81 s
+   OPEN  size         1 of 2 items passed, 103 s
+   PASS  slack        78 of 78 items passed, 1246 s
+   PASS  mutants      2 of 2 items passed, 1512 s
+   PASS  power        3 of 3 items passed, 1732 s
+   OPEN  ir           0 of 2 items passed, 2403 s
+   PASS  routing      6 of 6 items passed, 3110 s
+   PASS  drc          3 of 3 items passed, 5616 s
+   FAIL  clocks       28 of 32 items passed, 6614 s
+           fail slew/func/TT: 94.997 ps (at most 60), u_cpl_agg.port_line[2].u_line.u_pointer.shadow[31]$_SDFFE_PP0P_/CLK;
+           54 of 12674 pins over
+   PASS  exceptions   3 of 3 items passed, 6614 s
+   PASS  constrained  33 of 33 items passed, 6615 s
+   PASS  sdc          40 of 40 items passed, 6625 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... power_mw=370.52 period_ns=1 setup_slack_ns=0.008275 hold_slack_ns=0.007688 ...
+   SIGNOFF FAIL hds_top (not signed off): 26 passed; failed: clocks; open: size, ir; not applicable: frozen,
+   antenna, rebuilt, faults, record
+
+The run passes 26 checks, among them the four SDC audits, constrained, exceptions and ``levels``, which the first
+run had not judged, and every check that the first run passed, with the same figures (setup +8.3 ps in func at SS
+and +149.8 ps in shift, hold +7.7 ps at FF, power 370.5 mW, coverage 100% of lines and 99.89% of branches). The
+recorded figures repeat those of the first run but power (370.515 mW in place of 370.522 mW), and the audits added
+their figures to ``runs/signoff.csv``. Mutants are caught 28 of 30 (control 19 of 20) with the bench check of the
+first ready cycle (commit fd154e5), which catches the shortened reset pipe. The survivors are a drop counter bit
+that only 2^20 drops reach, the pointer SRAM's scan-mode shadow, which no test runs completions through, and the
+header SRAM's chip enable held on outside BIST, which only costs idle reads.
+
+``clocks`` fails on slew at the typical corner in every mode: 54 of the 12,674 clock pins see more than 60 ps, up
+to 95.0 ps. The first run had not reached this check. All of them are sinks of three leaf buffers that also drive
+an SRAM clock pin:
+
+=========================== ========== ======= ====================================================
+Leaf buffer                 Cell       Sinks   SRAM clock pins joined after the tree
+=========================== ========== ======= ====================================================
+``clkbuf_leaf_375``         BUFx8      26      pointer SRAMs of completion lines 2 and 3
+``clkbuf_leaf_140``         BUFx4      16      upper completion staging SRAM
+``clkbuf_leaf_136``         BUFx4      16      lower completion staging SRAM
+=========================== ========== ======= ====================================================
+
+``flow/top_cts.tcl`` takes the SRAM clock pins off before the tree is built and joins each to the nearest ungated
+register leaf afterwards, and the tree builder's sink slew target does not see those pins. An OpenROAD session on
+the final DEF and SPEF with the typical libraries reads 94.9 ps at the worst pin, as the sign-off timer does, and
+64.6 ps with a BUFx16f in place of each of the three buffers, so a stronger leaf alone does not meet the limit. The
+fix is a leaf of its own for each SRAM clock pin, driven from the leaf's parent at the same depth, and it needs
+the top redone from the clock tree and a new whole run. Neither is done yet, so the miss stands in
+``signoff/pending`` with its figure.

@@ -17,9 +17,14 @@ hds_top,bench_beats_per_cycle,1
 hds_top,cell_area_um2,9099.25
 hds_top,core_area_um2,209879
 hds_top,die_area_um2,215593
+hds_top,excepted_endpoints,3384
+hds_top,exceptions,33
 hds_top,hold_slack_ns,0.007688
+hds_top,max_delays_ns,11
+hds_top,multicycles,19
 hds_top,period_ns,1
-hds_top,power_mw,370.522
+hds_top,power_mw,370.515
 hds_top,setup_slack_ns,0.008275
 hds_top,synth_cells,45582
+hds_top,timed_endpoints,117216
 hds_top,wire_length_um,1.05594e+06
