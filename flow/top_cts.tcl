@@ -149,8 +149,27 @@ foreach {pin root_net} $sram_clocks {
     }
   }
   set leaf [[$nearest findITerm CLK] getNet]
-  $pin connect $leaf
-  puts "top_cts: [$inst getName] clocked from [$leaf getName], [format %.1f [ord::dbu_to_microns $best]] um away"
+
+  # The SRAM gets a leaf buffer of its own beside its pin, driven by the register leaf's parent, so it keeps the
+  # registers' depth. Joined to the register leaf itself, its pin and wire took three leaves past the slew limit.
+  set leaf_buffer NULL
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  $pin connect $parent
+  set offset [ord::microns_to_dbu $sram_clock_buffer_offset]
+  set buffer_x [expr {[$inst getOrient] eq "MY" ? $pin_x + $offset : $pin_x - $offset}]
+  set load [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/clk]
+  set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load \
+    -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name clkbuf_sram -net_name clknet_sram]
+  set sram_net [$block findNet [get_full_name [get_nets -of_objects $load]]]
+  $sram_net setSigType CLOCK
+  puts "top_cts: [$inst getName] clocked from [get_full_name $buffer] on [$parent getName], beside [$leaf getName]\
+    [format %.1f [ord::dbu_to_microns $best]] um away"
 }
 detailed_placement
 

@@ -46,6 +46,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_buffer_distance 100
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_buffer_offset 3.0
 set scan_clock_buffer BUFx12f_ASAP7_75t_L
 set partition_clock_buffer BUFx4_ASAP7_75t_L
 set partition_clock_step 20
