@@ -64,10 +64,11 @@ Sign-off
 --------
 
 ``signoff run signoff/hds_top.toml -D build=build/r16 -j 10 --only slack,electrical,clocks,routing`` passed
-slack (78 of 78) and electrical rules (25 of 25) within 10 minutes::
+slack (78 of 78), electrical rules (25 of 25) and routing (6 of 6)::
 
    PASS  electrical   25 of 25 items passed, 594 s
    PASS  slack        78 of 78 items passed, 597 s
+   PASS  routing      6 of 6 items passed, 979 s
 
 Its clocks check waits for the four SDC audits, which took 88 minutes on run 14, so it had no verdict when this
 record was written. The sign-off timer's own reports at the typical corner (``timing/MODE/TT/sta.tsv`` of that
@@ -79,6 +80,6 @@ run 14's whole run gives the check's 54 pins and 95.0 ps. The clock pin of the l
 Not checked
 -----------
 
-No whole sign-off run has been made on this layout, so its routing, DRC, LVS, clocks, SDC audits, power, drop and
+No whole sign-off run has been made on this layout, so its DRC, LVS, clocks, SDC audits, power, drop and
 gate-level checks have no verdict from the command yet. The partition is unchanged, so its run at commit 3796978
 still serves ``levels``.
