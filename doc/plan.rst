@@ -417,6 +417,11 @@ because the write-back data would then depend on the read data in one cycle. Whe
 most one line every 3 cycles. Four ports can then offer 4/3 lines per cycle, more than the completion port's one
 line per cycle, so the lookup sets no bound of its own when all ports are busy.
 
+In scan mode the pointer SRAM is blocked, so no count is written back, and a ring that is looked up takes the
+count held for the ring it replaces, without a line that closes in the cycle of the lookup. The stored counts
+keep the values last written back in function mode, and the count held when scan mode ends is written back when
+its ring is next replaced.
+
 Closed lines of the four ports are taken in turn. A line goes straight to the completion port when the 64-line
 staging FIFO is empty and the port's skid register is free. A line that the port refuses waits in the skid
 register, and no other line is offered until it has moved to the port registers. ``cq_awready`` and

@@ -74,7 +74,7 @@ class hds_ref;
   bit [63:0]  ctx_hi [PORTS];
   bit [31:0]  counter [PORTS][6];
 
-  // scan mode blocks the context macro, and its reads return a shadow of the write data
+  // scan mode blocks the macros, and their reads return a shadow of the write data
   bit         scan_mode;
   bit [127:0] shadow [PORTS];
   bit [127:0] shadow_known [PORTS];
@@ -86,6 +86,12 @@ class hds_ref;
   bit [31:0]  cq_lines;
   bit [31:0]  cq_errors;
   bit [15:0]  ring_count [PORTS][QUEUES];
+
+  // each line unit holds the count of its last ring and writes it back when another ring comes
+  bit         held_valid [PORTS];
+  bit [7:0]   held_queue [PORTS];
+  bit [15:0]  held_count [PORTS];
+  int         scan_lookups [PORTS];
 
   // expected host memory
   fragment_t  lines [bit [44:0]][$];
@@ -110,6 +116,8 @@ class hds_ref;
   function new();
     errors = 0;
     scan_mode = 0;
+    for (int p = 0; p < PORTS; p++)
+      scan_lookups[p] = 0;
     next_packet = 0;
     checked_bytes = 0;
     checked_entries = 0;
@@ -163,6 +171,7 @@ class hds_ref;
         ring_count[p][q] = '0;
         ring_expect[p][q].delete();
       end
+      held_valid[p] = 0;
     end
   endfunction
 
@@ -464,6 +473,28 @@ class hds_ref;
     return 0;
   endfunction
 
+  // In scan mode the pointer macro is blocked, so the write-back is lost and the read returns the write data of
+  // the cycle before, which is the count held for the replaced ring. The bench lets every line close before the
+  // next ring's entry arrives, so that count already includes the ring's last line.
+  function bit [15:0] ring_lookup(int port, int queue);
+    bit [15:0] count;
+    if (held_valid[port] && int'(held_queue[port]) == queue)
+      return held_count[port];
+    if (scan_mode) begin
+      if (!held_valid[port])
+        fail($sformatf("port %0d: ring lookup in scan mode with no ring held", port));
+      count = held_count[port];
+      scan_lookups[port]++;
+    end else begin
+      if (held_valid[port])
+        ring_count[port][held_queue[port]] = held_count[port];
+      count = ring_count[port][queue];
+    end
+    held_valid[port] = 1;
+    held_queue[port] = 8'(queue);
+    return count;
+  endfunction
+
   // check one completion line
   function void completion_line(bit [47:0] address, bit [511:0] data);
     int port;
@@ -476,7 +507,7 @@ class hds_ref;
     port = int'(address[29:28]);
     queue = int'(address[27:20]);
     log2 = effective_log2();
-    count = ring_count[port][queue];
+    count = ring_lookup(port, queue);
     index = 14'(count & ((16'd1 << log2) - 16'd1));
     if (address[47:30] != cq_base || address[5:0] != 6'd0)
       fail($sformatf("completion line address %h, base %h", address, cq_base));
@@ -527,7 +558,7 @@ class hds_ref;
     end
     if (valid == 0)
       fail($sformatf("completion line to ring %0d.%0d without entries", port, queue));
-    ring_count[port][queue] = count + 16'd1;
+    held_count[port] = count + 16'd1;
     cq_lines++;
     cq_port_lines[port]++;
   endfunction

@@ -1235,6 +1235,7 @@ module hds_tb;
     mixed_traffic(60, 400);
     drain();
     scan_contexts();
+    scan_completions();
 
     // scan capture and shift on an idle engine, then a reset before traffic again
     set_ready(0);
@@ -1330,6 +1331,88 @@ module hds_tb;
         cfg_read(p, hds_ref::CTX_LO, data);
         cfg_read(p, hds_ref::CTX_HI, data);
       end
+  endtask
+
+  // Completion lines with scan_mode at 1 and scan_en at 0. Write responses come back 1,000 cycles late, so the
+  // packets are written in function mode and their completions are released in scan mode. Entries of a port
+  // arrive 120 cycles apart at CQ_FLUSH 4, so each line closes before the next ring is looked up. At most 5
+  // records wait in a partition, so none goes through the record regions, whose macros are blocked too.
+  task automatic scan_completions();
+    int rings [4] = '{5, 6, 9, 10};
+    int previous [PORTS];
+    longint mark;
+    int limit;
+    cfg_write(4, hds_ref::CQ_RING_LOG2, 64'd2);
+    cfg_write(4, hds_ref::CQ_FLUSH, 64'd4);
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_write(p, hds_ref::FLUSH_TIME, 64'd16);
+      queue_setup(p, 9, 4096, 16384, 0, 65535);
+      queue_setup(p, 10, 4096, 16384, 0, 65535);
+    end
+
+    // stored counts of their own
+    for (int i = 0; i < 40; i++)
+      for (int p = 0; p < PORTS; p++)
+        send(p, rings[$urandom_range(3)], $urandom_range(60), $urandom_range(200, 1));
+    drain();
+
+    for (int window = 0; window < 3; window++) begin
+      mark = model.checked_entries;
+      for (int p = 0; p < PORTS; p++) begin
+        hosts[p].response_delay = 1000;
+        previous[p] = int'(model.held_queue[p]);
+      end
+      for (int i = 0; i < 5; i++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          int ring;
+          do
+            ring = rings[$urandom_range(3)];
+          while (ring == previous[p]);
+          previous[p] = ring;
+          send(p, ring, 14, 64);
+        end
+        wait_cycles(120);
+      end
+      limit = 2000;
+      while ((!ingress_idle() || model.outstanding_bytes != 0) && limit > 0) begin
+        @(posedge clk);
+        limit--;
+      end
+      if (limit == 0)
+        model.fail("scan window: packet data still unwritten");
+      if (model.checked_entries != mark)
+        model.fail("scan window: completions written before scan mode");
+      for (int p = 0; p < PORTS; p++)
+        if (hosts[p].responses.size() != 0 && longint'(hosts[p].responses[0].due) < cycle + 50)
+          model.fail($sformatf("scan window: port %0d response due too soon", p));
+
+      drive_scan(1'b1, 1'b0);
+      model.set_scan_mode(1'b1);
+      limit = 3000;
+      while (model.outstanding_completions != 0 && limit > 0) begin
+        @(posedge clk);
+        limit--;
+      end
+      wait_cycles(20);
+      drive_scan(1'b0, 1'b0);
+      model.set_scan_mode(1'b0);
+      if (limit == 0)
+        model.fail($sformatf("scan window: %0d completions missing", model.outstanding_completions));
+      for (int p = 0; p < PORTS; p++)
+        hosts[p].response_delay = 256;
+    end
+    $display("scan completions: %0d, %0d, %0d and %0d ring lookups in scan mode", model.scan_lookups[0],
+             model.scan_lookups[1], model.scan_lookups[2], model.scan_lookups[3]);
+    for (int p = 0; p < PORTS; p++)
+      if (model.scan_lookups[p] < 15)
+        model.fail($sformatf("port %0d: %0d ring lookups in scan mode", p, model.scan_lookups[p]));
+
+    // function mode again, from the stored counts
+    for (int i = 0; i < 3; i++)
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 4; k++)
+          send(p, rings[(k + i + p) % 4], 14, 64);
+    drain();
   endtask
 
   task automatic run_reset_tap();
