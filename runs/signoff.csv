@@ -14,17 +14,17 @@ hds_port,synth_cells,61884
 hds_port,timed_endpoints,122378
 hds_port,wire_length_um,658048
 hds_top,bench_beats_per_cycle,1
-hds_top,cell_area_um2,9099.25
+hds_top,cell_area_um2,9135.73
 hds_top,core_area_um2,209879
 hds_top,die_area_um2,215593
 hds_top,excepted_endpoints,3384
 hds_top,exceptions,33
-hds_top,hold_slack_ns,0.007688
+hds_top,hold_slack_ns,0.005933
 hds_top,max_delays_ns,11
 hds_top,multicycles,19
 hds_top,period_ns,1
-hds_top,power_mw,370.515
-hds_top,setup_slack_ns,0.008275
+hds_top,power_mw,370.629
+hds_top,setup_slack_ns,0.011112
 hds_top,synth_cells,45582
 hds_top,timed_endpoints,117216
-hds_top,wire_length_um,1.05594e+06
+hds_top,wire_length_um,1.0509e+06
