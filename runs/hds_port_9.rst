@@ -143,3 +143,15 @@ Two whole runs followed on this build:
   Setup slack is +51.5 ps at SS in func, capture and mbist and +11.1 ps in shift, hold slack +8.4 ps at FF and
   +24.8 ps at SS, the drop 0.29% and power 78.57 mW. Coverage is 100% of lines and branches, and mutants are
   caught 28 of 30 (control 20 of 20), with the same two survivors as before.
+- ``signoff run signoff/hds_port.toml -D build=build/r16 -j 10`` at commit c7cf6f5, in the build folder of hds_top
+  run 15 (a copy of ``build/r15/hds_port``), from 19:46 to 20:30, so that the top's whole run in that folder has a
+  partition run to compare::
+
+     PASS  mutants      2 of 2 items passed, 1967 s
+     PASS  record       16 of 16 items passed, 0 s
+     figures: ... power_mw=78.572 period_ns=1 setup_slack_ns=0.01112 hold_slack_ns=0.008385 ...
+     SIGNOFF PASS hds_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Every figure repeats the run before. With the scan-mode completion sequence of commit 84156ef in the bench,
+  ``--only lock,design,bench,coverage,mutants`` passes the same checks with the same mutant figures (28 of 30,
+  control 20 of 20).

@@ -77,9 +77,82 @@ counts them, they give 0 of 12,674 pins over 60 ps in every mode, the worst at 2
 run 14's whole run gives the check's 54 pins and 95.0 ps. The clock pin of the lower completion staging SRAM reads
 60.6 ps there, which the check does not judge.
 
+Whole sign-off runs
+-------------------
+
+``signoff run signoff/hds_port.toml -D build=build/r16 -j 10`` at commit c7cf6f5 gave the partition its own run
+in this build folder (19:44 to 20:30), so that the top's ``levels`` check could find it: ``SIGNOFF PASS hds_port``,
+29 passed, with the figures of its run at commit 3796978 (setup +11.1 ps in shift at SS, hold +8.4 ps at FF, power
+78.57 mW, record 16 of 16).
+
+``signoff run signoff/hds_top.toml -D build=build/r16 -j 12 --record`` at commit 84156ef, which adds the bench's
+scan-mode completion sequence, ran alone from 20:31 to 22:14 (103 minutes)::
+
+   PASS  bench        17 of 17 items passed, 68 s
+   OPEN  size         1 of 2 items passed, 78 s
+   PASS  coverage     3 of 3 items passed, 232 s
+   PASS  power        3 of 3 items passed, 998 s
+   PASS  electrical   25 of 25 items passed, 1025 s
+   PASS  slack        78 of 78 items passed, 1042 s
+   PASS  mutants      2 of 2 items passed, 1073 s
+   PASS  lvs          7 of 7 items passed, 1393 s
+   OPEN  ir           0 of 2 items passed, 1598 s
+   PASS  routing      6 of 6 items passed, 1906 s
+   PASS  drc          3 of 3 items passed, 4212 s
+   FAIL  clocks       32 of 33 items passed, 5749 s
+           fail pending/slew/*: nothing fails under the pending row hds_top:clocks:slew/*: remove the row
+   PASS  sdc          40 of 40 items passed, 5777 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... power_mw=370.63 period_ns=1 setup_slack_ns=0.011112 hold_slack_ns=0.005933 ...
+   SIGNOFF FAIL hds_top (not signed off): 26 passed; failed: clocks; open: size, ir
+
+Every slew item of ``clocks`` passes (``slew/func/TT: 28.216 ps (at most 60)``, 0 of 12,674 pins over, in all four
+modes), as do the port skews (16.5 ps at most for ``clk`` at SS). The check fails only on the pending row of run
+14's miss, under which nothing fails now, so commit 88ed805 removes the row and records the run's figures in
+``runs/signoff.csv``. The other checks give:
+
+================================== ===================== =====================
+Figure                             Run 14 (3796978)      Run 15 (84156ef)
+================================== ===================== =====================
+Setup, func SS / shift SS (ps)     +8.3 / +149.8         +11.1 / +140.9
+Hold, FF (ps)                      +7.7                  +5.9
+Clock slew at TT, worst (ps)       95.0, 54 pins over    28.2, none over
+Port skew, clk at SS (ps)          14.2                  16.5
+Power (mW)                         370.5                 370.6
+Drop, VDD / VSS at partition 1     3.55% / 3.18%         3.55% / 3.18%
+Coverage, lines / branches         100% / 99.89%         100% / 99.89%
+Mutants, all / control             28 / 19 of 30 / 20    29 / 19 of 30 / 20
+DRC judged, router violations      0, 0                  0, 0
+================================== ===================== =====================
+
+The solver's drop is unchanged to the digit, and its worst top cell reads 1.32% on VDD and 1.08% on VSS
+(``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, the partitions left out). ``ir-spread-top`` on this build
+reads 0.62% at a partition and 0.71% at the worst top cell on VDD, and 0.53% and 0.58% on VSS. The mutant of the
+pointer SRAM's scan-mode shadow is now caught by the scan-mode completion sequence of ``reset_core``. The
+partition's bench, coverage and mutant checks on that bench (``--only lock,design,bench,coverage,mutants``) pass
+with 28 of 30 mutants caught, as before.
+
+With the row gone, the same command at commit 88ed805 ran alone from 22:15 to 00:09 (114 minutes) and reached
+the top's first verdict without a failure::
+
+   PASS  slack        78 of 78 items passed, 1336 s
+   PASS  mutants      2 of 2 items passed, 1684 s
+   OPEN  ir           0 of 2 items passed, 2349 s
+   PASS  drc          3 of 3 items passed, 5648 s
+   PASS  clocks       32 of 32 items passed, 6864 s
+   PASS  sdc          40 of 40 items passed, 6880 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN hds_top (not signed off): 27 passed; open: size, ir; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+Every figure repeats the run at 84156ef, and ``runs/signoff.csv`` is unchanged by it. The two open checks are the
+cell count (45,376 against at most 42,000) and the solver's drop at the partitions, both with their rows in
+``signoff/pending``.
+
 Not checked
 -----------
 
-No whole sign-off run has been made on this layout, so its DRC, LVS, clocks, SDC audits, power, drop and
-gate-level checks have no verdict from the command yet. The partition is unchanged, so its run at commit 3796978
-still serves ``levels``.
+The DRC deck ran on 434 of the die's 2,166 windows, the ones that the command draws. The clock pin of the lower
+completion staging SRAM reads 60.6 ps at the typical corner in the sign-off timer's reports, which the check does
+not judge.

@@ -26,4 +26,4 @@ hds_top_11,832745b,hds_top,final,10.1,0.0,7.8,0,0,153596,"as 11c with a 10 ps se
 hds_top_12,4efb0a2,hds_top,final,8.2,0.0,7.2,0,0,153328,"M8 and M9 2.0 um at 10 um pitch, four rows of bumps; flat func +14.4, shift +85.4, hold +7.2; own drop check 0.62% at a partition, 0.71% at a top cell"
 hds_top_13,cafcb58,hds_top,final,7.7,0.0,8.0,0,0,153204,"cfg_in_tready held low through the clear; flat func +7.8, shift +48.0, hold +8.0; SLVT 12.1%"
 hds_top_14,2d3dbf1,hds_top,final,7.6,0.0,8.0,0,0,153204,"run 13 with decap cells ahead of the fillers: 0.36 M fill instances in place of 1.69 M, sign-off database 171 MB in place of 466 MB; flat func +8.0, shift +45.6, hold +8.0"
-hds_top_15,5576fd7,hds_top,final,10.0,0.0,6.0,0,0,153240,"each SRAM clock pin on a BUFx4 leaf of its own: 0 of 12,674 clock pins over 60 ps at TT (54 on run 14), worst 28.2 ps; flat func +10.8, shift +36.3, hold +6.0; sign-off slack 78/78 and electrical 25/25 (partial run)"
+hds_top_15,5576fd7,hds_top,final,10.0,0.0,6.0,0,0,153240,"each SRAM clock pin on a BUFx4 leaf of its own: 0 of 12,674 clock pins over 60 ps at TT (54 on run 14), worst 28.2 ps; flat func +10.8, shift +36.3, hold +6.0; whole sign-off run at 88ed805: SIGNOFF OPEN on size and ir only, setup +11.1, hold +5.9 at FF"
