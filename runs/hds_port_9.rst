@@ -154,4 +154,5 @@ Two whole runs followed on this build:
 
   Every figure repeats the run before. With the scan-mode completion sequence of commit 84156ef in the bench,
   ``--only lock,design,bench,coverage,mutants`` passes the same checks with the same mutant figures (28 of 30,
-  control 20 of 20).
+  control 20 of 20), and ``--only gatesim`` at commit c216448 passes 24 of 24 on the synthesized and final
+  netlists.
