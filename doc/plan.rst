@@ -251,8 +251,8 @@ same-queue follower to complete it. If no follower completes it in that time, it
 as a whole word and rewritten when a later packet of the same queue completes it. The burst former never sends a
 line that is still open.
 
-Line writes of both rotators always win their bank. An urgent record write (see Completions) comes next, then the
-W reads, then the other record writes and read-backs. The W reads fill a read-ahead queue of 6 lines with up to
+Line writes of both rotators always win their bank. A waiting record line (see Completions) comes next, then the
+W reads, then the record read-backs. The W reads fill a read-ahead queue of 6 lines with up to
 two reads a cycle, one in each bank. A single read per cycle could not make up a cycle lost to a write when W runs
 at exactly one beat per cycle, and two can. An entry of the queue holds the line, its first lane and three flags
 (first line of its burst, partial, last line of its burst), and the strobes are formed at the W output register.
@@ -272,19 +272,25 @@ through an 8-entry register FIFO, the record regions and a two-record assembly (
 line):
 
 * While both record regions are empty and the FIFO has room, a record goes straight into the FIFO.
-* Otherwise records are paired into a 256-bit record line, which is written to the record region of the pair
-  holding fewer staged data lines. The line counts are compared a cycle early and the result is registered, so the
-  choice can be one cycle old. A full region sends the line to the other pair, and so does a preferred pair
-  without a free bank slot in that cycle while the other pair has one.
-* A waiting record line turns urgent when the assembly register is full or the next record is on its way to it,
-  because that record can arrive in the next cycle and would find both places taken. An urgent write takes the
-  header pair if the bank is free, else the payload pair, and goes ahead of the W reads.
-* A location FIFO of 340 bits (84 plus 256 record lines) notes the pair of each record line. Lines are read back
-  in order into the FIFO. A location bit is stored one cycle after its record line is written, and a read-back in
-  that cycle takes it from the holding register.
+* Otherwise records are paired into a 256-bit record line. Each record region is two rings, one in each bank
+  (42 lines each in the header pair, 128 in the payload pair). A record line goes to the pair holding fewer staged
+  data lines, into a ring with room whose bank no line write takes in that cycle, the emptier ring when both
+  banks qualify. It goes to the other pair when the preferred pair has no such ring. The line counts and ring
+  fills are compared a cycle early and registered, so a choice can be one cycle old.
+* A waiting record line goes ahead of the W reads in every cycle. Two record lines are formed at least 3 cycles
+  apart, because two records come in consecutive cycles only as the last beat of a longer packet followed by a
+  one-beat packet, and the front leaves the cycle after a one-beat packet empty. Line writes take both banks of a
+  pair only when a stream closes an open line in the cycle that it completes another. The header stream does so
+  only at a packet's first beat, never in two cycles in a row, and the payload stream in at most two cycles in a
+  row. While one pair has room in both rings, a waiting line is therefore written before the next one is formed.
+* A location FIFO of 340 entries (84 plus 256 record lines) notes the pair and bank of each record line. Lines are
+  read back in order into the FIFO. A location is stored one cycle after its record line is written, and a
+  read-back in that cycle takes it from the holding register.
 
 The record at the head of the FIFO is released on ``cpl_entry`` when the last line of each of its streams has its
-response. Responses return in order, so a count of acknowledged lines per stream is enough. Completions of a
+response. Responses return in order, so a count of acknowledged lines per stream is enough. Line sequence numbers
+are 12 bits and are compared within half their range, so the back holds the input while a stream has 1,024 or
+more lines beyond the last line of its newest released completion. Completions of a
 partition leave in packet order, which is the order of acceptance at the pins.
 
 A write response with ``wr_bresp`` other than 0 counts once in ``CNT_WR_ERR``. Its burst's lines are added to the
@@ -1028,14 +1034,24 @@ The back raises its registered hold while any of these conditions is true.
      - 24 or more of 44
    * - payload data lines in use
      - 236 or more of 256
-   * - free record lines in both regions together
-     - fewer than 8
+   * - record rings with fewer than 10 free lines
+     - at least one in each pair
+   * - lines of a stream beyond its newest released completion
+     - 1,024 or more
    * - formed bursts waiting in the burst queue
      - 10 or more of 32
    * - line close events waiting for a stream
      - 3 or more of 12
    * - BIST or reset
      - always
+
+A record line goes to a pair only while that pair keeps room in both rings. The 10 beats behind the hold and the
+record and spill lines already formed make at most 8 more record lines, so with 10 free lines in both rings of
+one pair when the hold rises, that pair keeps room in both rings until the input stops.
+
+Line sequence numbers compare correctly while every line in use lies within 2,048 lines of the newest released
+one. The hold at 1,024 leaves room for the 20 lines behind it, and it never stops an open packet, whose at most
+513 lines are all that remain once the packets before it are released.
 
 A close queue grows by at most one event per packet, because a packet closes two lines of a stream in one cycle
 at most once, and the burst former takes one event every cycle. The hold starts at 3 of 12, which leaves 9 entries

@@ -1840,7 +1840,82 @@ module hds_tb;
     wait_cycles(60);
     cfg_ready_percent = 50;
     wait_response(serial);
+    wait_cycles(20);
+
+    set_ready(100);
+    gap_percent = 0;
+    long_stall();
+    toggled_stalls();
     finish();
+  endtask
+
+  // Long packets on one packed queue per port while the completion port stalls for 5,000 cycles. The write
+  // hosts answer each burst at once, so the written lines of a port run far ahead of its oldest completion.
+  task automatic long_stall();
+    for (int p = 0; p < PORTS; p++) begin
+      queue_setup(p, 1, 65536, 65536, 0, 65535);
+      hosts[p].response_delay = 1;
+    end
+    hosts[COMPLETION].ready_percent = 0;
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 120; i++)
+        send(p, 1, 0, 1500);
+    wait_cycles(5000);
+    for (int p = 0; p < PORTS; p++)
+      send_queue[p].delete();
+    hosts[COMPLETION].ready_percent = 100;
+    drain();
+
+    // the ports take traffic again
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 4; i++)
+        send(p, 1, 0, 1500);
+    drain();
+  endtask
+
+  // short packets on two packed queues per port, one-beat packets among them, while the completion port
+  // stalls and resumes in rounds of several lengths; the last stall meets error responses
+  task automatic tiny_packets(int count);
+    int next_queue [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      next_queue[p] = 4 * p;
+      for (int i = 0; i < count; i++) begin
+        if ($urandom_range(1) == 1)
+          next_queue[p] = (4 * p) + 1 - (next_queue[p] % 2);
+        send(p, next_queue[p], $urandom_range(64), $urandom_range(64, 1));
+      end
+    end
+  endtask
+
+  task automatic stall_rounds(int low, int high, int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      hosts[COMPLETION].ready_percent = 0;
+      wait_cycles(low);
+      hosts[COMPLETION].ready_percent = 100;
+      wait_cycles(high);
+    end
+  endtask
+
+  task automatic toggled_stalls();
+    for (int p = 0; p < PORTS; p++) begin
+      queue_setup(p, 4 * p, 65536, 65536, 0, 65535);
+      queue_setup(p, 4 * p + 1, 65536, 65536, 0, 65535);
+    end
+    watchdog = cycle + 200000;
+    tiny_packets(40000);
+    stall_rounds(4000, 1500, 24);
+    stall_rounds(1000, 300, 8);
+    stall_rounds(30, 10, 100);
+    for (int p = 0; p < PORTS; p++)
+      hosts[p].error_percent = 50;
+    stall_rounds(3000, 500, 1);
+    for (int p = 0; p < PORTS; p++)
+      send_queue[p].delete();
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      hosts[p].error_percent = 0;
+      hosts[p].response_delay = 256;
+    end
   endtask
 
   initial begin

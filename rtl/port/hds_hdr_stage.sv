@@ -20,12 +20,11 @@ module hds_hdr_stage #(
   input  logic [8:0]   data_read_slot_even,
   input  logic [8:0]   data_read_slot_odd,
 
-  input  logic         record_write,
+  input  logic [1:0]   record_write,
   input  logic [255:0] record_write_data,
-  input  logic         record_read,
-  output logic         record_write_bank,
-  output logic         record_read_bank,
-  output logic [7:0]   record_count,
+  input  logic [1:0]   record_read,
+  output logic [5:0]   record_count_even,
+  output logic [5:0]   record_count_odd,
 
   output logic [255:0] read_data_even,
   output logic [255:0] read_data_odd,
@@ -37,30 +36,39 @@ module hds_hdr_stage #(
   output logic [15:0]  bist_fail_addr
 );
 
-  localparam int RECORD_LINES = 2 * (64 - DATA_WORDS);
+  localparam int RING_LINES = 64 - DATA_WORDS;
 
-  // record ring
-  logic [7:0] record_write_index;
-  logic [7:0] record_read_index;
+  // record rings, one per bank
+  logic [5:0] record_write_row [2];
+  logic [5:0] record_read_row  [2];
+  logic [5:0] record_count     [2];
+
+  function automatic logic [5:0] next_row(input logic [5:0] row);
+    return (row == 6'(RING_LINES - 1)) ? 6'd0 : row + 6'd1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      record_write_index <= '0;
-      record_read_index  <= '0;
-      record_count       <= '0;
+      for (int b = 0; b < 2; b++) begin
+        record_write_row[b] <= '0;
+        record_read_row[b]  <= '0;
+        record_count[b]     <= '0;
+      end
     end else begin
-      if (record_write) begin
-        record_write_index <= (record_write_index == 8'(RECORD_LINES - 1)) ? 8'd0 : record_write_index + 8'd1;
+      for (int b = 0; b < 2; b++) begin
+        if (record_write[b]) begin
+          record_write_row[b] <= next_row(record_write_row[b]);
+        end
+        if (record_read[b]) begin
+          record_read_row[b] <= next_row(record_read_row[b]);
+        end
+        record_count[b] <= record_count[b] + 6'(record_write[b]) - 6'(record_read[b]);
       end
-      if (record_read) begin
-        record_read_index <= (record_read_index == 8'(RECORD_LINES - 1)) ? 8'd0 : record_read_index + 8'd1;
-      end
-      record_count <= record_count + {7'd0, record_write} - {7'd0, record_read};
     end
   end
 
-  assign record_write_bank = record_write_index[0];
-  assign record_read_bank  = record_read_index[0];
+  assign record_count_even = record_count[0];
+  assign record_count_odd  = record_count[1];
 
   // bank access
   logic [1:0]   bank_ce;
@@ -87,8 +95,8 @@ module hds_hdr_stage #(
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      record_write_hit[b] = record_write && (record_write_index[0] == b[0]);
-      record_read_hit[b]  = record_read && (record_read_index[0] == b[0]);
+      record_write_hit[b] = record_write[b];
+      record_read_hit[b]  = record_read[b];
       bank_ce[b]          = bank_busy[b] || record_write_hit[b] || record_read_hit[b] || data_read[b];
       bank_we[b]          = bank_busy[b] || record_write_hit[b];
       if (write_a_hit[b]) begin
@@ -98,10 +106,10 @@ module hds_hdr_stage #(
         bank_addr[b]  = 6'(write_b_slot[8:1]);
         bank_wdata[b] = write_b_data;
       end else if (record_write_hit[b]) begin
-        bank_addr[b]  = 6'(DATA_WORDS) + record_write_index[6:1];
+        bank_addr[b]  = 6'(DATA_WORDS) + record_write_row[b];
         bank_wdata[b] = record_write_data;
       end else if (record_read_hit[b]) begin
-        bank_addr[b]  = 6'(DATA_WORDS) + record_read_index[6:1];
+        bank_addr[b]  = 6'(DATA_WORDS) + record_read_row[b];
         bank_wdata[b] = record_write_data;
       end else begin
         bank_addr[b]  = 6'(data_read_slot[b][8:1]);
@@ -164,8 +172,10 @@ module hds_hdr_stage #(
         assert ({2'd0, write_a_hit[b]} + {2'd0, write_b_hit[b]} + {2'd0, record_write_hit[b]} +
                 {2'd0, record_read_hit[b]} + {2'd0, data_read[b]} <= 3'd1);
       end
-      assert (!(record_write && record_count == 8'(RECORD_LINES)));
-      assert (!(record_read && record_count == 8'd0));
+      for (int b = 0; b < 2; b++) begin
+        assert (!(record_write[b] && record_count[b] == 6'(RING_LINES)));
+        assert (!(record_read[b] && record_count[b] == 6'd0));
+      end
     end
   end
 

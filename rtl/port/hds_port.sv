@@ -423,11 +423,10 @@ module hds_port #(
   logic [1:0]   hdr_data_read;
   logic [8:0]   hdr_data_read_slot_even;
   logic [8:0]   hdr_data_read_slot_odd;
-  logic         hdr_record_write;
-  logic         hdr_record_read;
-  logic         hdr_record_write_bank;
-  logic         hdr_record_read_bank;
-  logic [7:0]   hdr_record_count;
+  logic [1:0]   hdr_record_write;
+  logic [1:0]   hdr_record_read;
+  logic [5:0]   hdr_record_count_even;
+  logic [5:0]   hdr_record_count_odd;
   logic [255:0] hdr_read_data_even;
   logic [255:0] hdr_read_data_odd;
 
@@ -435,11 +434,10 @@ module hds_port #(
   logic [1:0]   pay_data_read;
   logic [8:0]   pay_data_read_slot_even;
   logic [8:0]   pay_data_read_slot_odd;
-  logic         pay_record_write;
-  logic         pay_record_read;
-  logic         pay_record_write_bank;
-  logic         pay_record_read_bank;
-  logic [8:0]   pay_record_count;
+  logic [1:0]   pay_record_write;
+  logic [1:0]   pay_record_read;
+  logic [7:0]   pay_record_count_even;
+  logic [7:0]   pay_record_count_odd;
   logic [255:0] pay_read_data_even;
   logic [255:0] pay_read_data_odd;
 
@@ -465,9 +463,8 @@ module hds_port #(
     .record_write       (hdr_record_write),
     .record_write_data  (record_write_data),
     .record_read        (hdr_record_read),
-    .record_write_bank  (hdr_record_write_bank),
-    .record_read_bank   (hdr_record_read_bank),
-    .record_count       (hdr_record_count),
+    .record_count_even  (hdr_record_count_even),
+    .record_count_odd   (hdr_record_count_odd),
     .read_data_even     (hdr_read_data_even),
     .read_data_odd      (hdr_read_data_odd),
     .bist_start         (mbist_start),
@@ -494,9 +491,8 @@ module hds_port #(
     .record_write       (pay_record_write),
     .record_write_data  (record_write_data),
     .record_read        (pay_record_read),
-    .record_write_bank  (pay_record_write_bank),
-    .record_read_bank   (pay_record_read_bank),
-    .record_count       (pay_record_count),
+    .record_count_even  (pay_record_count_even),
+    .record_count_odd   (pay_record_count_odd),
     .read_data_even     (pay_read_data_even),
     .read_data_odd      (pay_read_data_odd),
     .bist_start         (mbist_start),
@@ -547,9 +543,8 @@ module hds_port #(
     .hdr_data_read_slot_odd  (hdr_data_read_slot_odd),
     .hdr_record_write        (hdr_record_write),
     .hdr_record_read         (hdr_record_read),
-    .hdr_record_write_bank   (hdr_record_write_bank),
-    .hdr_record_read_bank    (hdr_record_read_bank),
-    .hdr_record_count        (hdr_record_count),
+    .hdr_record_count_even   (hdr_record_count_even),
+    .hdr_record_count_odd    (hdr_record_count_odd),
     .hdr_read_data_even      (hdr_read_data_even),
     .hdr_read_data_odd       (hdr_read_data_odd),
     .pay_bank_busy           (pay_bank_busy),
@@ -558,9 +553,8 @@ module hds_port #(
     .pay_data_read_slot_odd  (pay_data_read_slot_odd),
     .pay_record_write        (pay_record_write),
     .pay_record_read         (pay_record_read),
-    .pay_record_write_bank   (pay_record_write_bank),
-    .pay_record_read_bank    (pay_record_read_bank),
-    .pay_record_count        (pay_record_count),
+    .pay_record_count_even   (pay_record_count_even),
+    .pay_record_count_odd    (pay_record_count_odd),
     .pay_read_data_even      (pay_read_data_even),
     .pay_read_data_odd       (pay_read_data_odd),
     .record_write_data       (record_write_data),

@@ -42,11 +42,10 @@ module hds_wr_master #(
   output logic [1:0]   hdr_data_read,
   output logic [8:0]   hdr_data_read_slot_even,
   output logic [8:0]   hdr_data_read_slot_odd,
-  output logic         hdr_record_write,
-  output logic         hdr_record_read,
-  input  logic         hdr_record_write_bank,
-  input  logic         hdr_record_read_bank,
-  input  logic [7:0]   hdr_record_count,
+  output logic [1:0]   hdr_record_write,
+  output logic [1:0]   hdr_record_read,
+  input  logic [5:0]   hdr_record_count_even,
+  input  logic [5:0]   hdr_record_count_odd,
   input  logic [255:0] hdr_read_data_even,
   input  logic [255:0] hdr_read_data_odd,
 
@@ -54,11 +53,10 @@ module hds_wr_master #(
   output logic [1:0]   pay_data_read,
   output logic [8:0]   pay_data_read_slot_even,
   output logic [8:0]   pay_data_read_slot_odd,
-  output logic         pay_record_write,
-  output logic         pay_record_read,
-  input  logic         pay_record_write_bank,
-  input  logic         pay_record_read_bank,
-  input  logic [8:0]   pay_record_count,
+  output logic [1:0]   pay_record_write,
+  output logic [1:0]   pay_record_read,
+  input  logic [7:0]   pay_record_count_even,
+  input  logic [7:0]   pay_record_count_odd,
   input  logic [255:0] pay_read_data_even,
   input  logic [255:0] pay_read_data_odd,
 
@@ -87,8 +85,10 @@ module hds_wr_master #(
 
   localparam int HDR_DATA_LINES   = 2 * HDR_DATA_WORDS;
   localparam int PAY_DATA_LINES   = 2 * PAY_DATA_WORDS;
-  localparam int HDR_RECORD_LINES = 2 * (64 - HDR_DATA_WORDS);
-  localparam int PAY_RECORD_LINES = 2 * (256 - PAY_DATA_WORDS);
+  localparam int HDR_RING_LINES   = 64 - HDR_DATA_WORDS;
+  localparam int PAY_RING_LINES   = 256 - PAY_DATA_WORDS;
+  localparam int HDR_RECORD_LINES = 2 * HDR_RING_LINES;
+  localparam int PAY_RECORD_LINES = 2 * PAY_RING_LINES;
   localparam int LOCATION_DEPTH   = HDR_RECORD_LINES + PAY_RECORD_LINES;
   localparam int LOCATION_BITS    = $clog2(LOCATION_DEPTH);
   localparam int TRACKER_BITS     = $clog2(BURSTS);
@@ -103,7 +103,13 @@ module hds_wr_master #(
   // 8 from the front and 2 inside the rotators.
   localparam int HDR_HOLD_LINES    = 20;
   localparam int PAY_HOLD_LINES    = 20;
-  localparam int RECORD_HOLD_LINES = 8;
+  // A pair stays open for records while both its rings have this much room. The 10 beats behind the hold
+  // and the record lines already formed make at most 8 more lines, so the last open pair keeps a free ring
+  // in each bank until the input stops.
+  localparam int RING_HOLD_LINES   = 10;
+  // Line sequence numbers are compared within half their range, so no stream may run 2,048 lines past its
+  // last released completion. The hold leaves room for the beats behind it and for the longest packet.
+  localparam int RELEASE_HOLD_LINES = 1024;
   localparam int QUEUE_HOLD        = 22;
   // A close queue grows by at most one event per packet, when a discontinuity closes two lines in one
   // cycle. The 9 entries above the hold cover the beats behind it, and a lone region wrap never holds.
@@ -422,17 +428,16 @@ module hds_wr_master #(
   logic [255:0] spill_line;
   logic         assembly_valid;
   logic [127:0] assembly_record;
-  logic         urgent;
   logic         new_valid;
   logic         record_write_wanted;
-  logic         hdr_region_room;
-  logic         pay_region_room;
+  logic [1:0]   hdr_ring_room;
+  logic [1:0]   pay_ring_room;
   logic         write_to_hdr;
   logic         write_to_pay;
   logic [LOCATION_BITS:0]   location_count;
   logic [LOCATION_BITS-1:0] location_head;
   logic [LOCATION_BITS-1:0] location_tail;
-  logic [LOCATION_DEPTH-1:0] location_bits;
+  logic [1:0]   location_bits [LOCATION_DEPTH];
   logic         readback_valid;
   logic         readback_pair;
   logic         readback_bank;
@@ -440,42 +445,57 @@ module hds_wr_master #(
   logic [3:0]   out_count;
   logic         bypass_spill;
 
-  assign hdr_region_room = (hdr_record_count != 8'(HDR_RECORD_LINES));
-  assign pay_region_room = (pay_record_count != 9'(PAY_RECORD_LINES));
-  assign bypass_spill    = spill_valid && (location_count == '0) && !readback_valid && (out_count <= 4'(OUT_DEPTH - 2));
+  assign hdr_ring_room = {hdr_record_count_odd != 6'(HDR_RING_LINES), hdr_record_count_even != 6'(HDR_RING_LINES)};
+  assign pay_ring_room = {pay_record_count_odd != 8'(PAY_RING_LINES), pay_record_count_even != 8'(PAY_RING_LINES)};
+  assign bypass_spill  = spill_valid && (location_count == '0) && !readback_valid && (out_count <= 4'(OUT_DEPTH - 2));
   assign record_write_wanted = spill_valid && !bypass_spill;
-  // The spill line turns urgent as soon as the next record is on its way to the assembly register,
-  // because a record can follow it in the very next cycle and would then find both places taken.
-  assign urgent          = record_write_wanted && (assembly_valid || new_valid);
 
-  // Line writes own their banks. An urgent record write comes next, then the data reads, then the other record traffic.
-  logic [1:0] hdr_after_urgent;
-  logic [1:0] pay_after_urgent;
-  logic       urgent_hdr;
-  logic       urgent_pay;
+  // Line writes own their banks. A waiting record line comes next, then the data reads, then the read-back.
+  // The record line may take either bank of either pair, because the next record line can be formed three
+  // cycles after it, and line writes take both banks of a pair only in the first cycle of a header and in at
+  // most two cycles in a row of payload.
+  logic [1:0] hdr_record_banks;
+  logic [1:0] pay_record_banks;
+  logic       hdr_record_bank;
+  logic       pay_record_bank;
+  logic       hdr_odd_emptier;
+  logic       pay_odd_emptier;
+  logic       pay_less_busy;
+  logic [1:0] hdr_after_record;
+  logic [1:0] pay_after_record;
 
-  assign hdr_free   = ~hdr_bank_busy;
-  assign pay_free   = ~pay_bank_busy;
-  assign urgent_hdr = urgent && hdr_region_room && hdr_free[hdr_record_write_bank];
-  assign urgent_pay = urgent && !urgent_hdr && pay_region_room && pay_free[pay_record_write_bank];
-
-  always_comb begin
-    hdr_after_urgent = hdr_free;
-    pay_after_urgent = pay_free;
-    if (urgent_hdr) begin
-      hdr_after_urgent[hdr_record_write_bank] = 1'b0;
-    end
-    if (urgent_pay) begin
-      pay_after_urgent[pay_record_write_bank] = 1'b0;
-    end
+  // The ring and pair choices are compared a cycle early to keep the counters off the macro address paths.
+  always_ff @(posedge clk) begin
+    hdr_odd_emptier <= (hdr_record_count_odd < hdr_record_count_even);
+    pay_odd_emptier <= (pay_record_count_odd < pay_record_count_even);
+    pay_less_busy   <= (pay_occupancy < hdr_occupancy);
   end
+
+  assign hdr_free         = ~hdr_bank_busy;
+  assign pay_free         = ~pay_bank_busy;
+  assign hdr_record_banks = hdr_ring_room & hdr_free;
+  assign pay_record_banks = pay_ring_room & pay_free;
+  assign hdr_record_bank  = hdr_record_banks[1] && (!hdr_record_banks[0] || hdr_odd_emptier);
+  assign pay_record_bank  = pay_record_banks[1] && (!pay_record_banks[0] || pay_odd_emptier);
+
+  // Record lines go to the pair with fewer staged data lines, because a record line in a busy pair can wait
+  // long for its read-back slot.
+  assign write_to_hdr = record_write_wanted && (hdr_record_banks != 2'b00) &&
+                        (!pay_less_busy || (pay_record_banks == 2'b00));
+  assign write_to_pay = record_write_wanted && (pay_record_banks != 2'b00) &&
+                        (pay_less_busy || (hdr_record_banks == 2'b00));
+
+  assign hdr_record_write = {write_to_hdr && hdr_record_bank, write_to_hdr && !hdr_record_bank};
+  assign pay_record_write = {write_to_pay && pay_record_bank, write_to_pay && !pay_record_bank};
+  assign hdr_after_record = hdr_free & ~hdr_record_write;
+  assign pay_after_record = pay_free & ~pay_record_write;
 
   assign wfifo_room   = (WFIFO_BITS+1)'(WFIFO_DEPTH) - wfifo_count - (WFIFO_BITS+1)'(read_pending[0]) -
                         (WFIFO_BITS+1)'(read_pending[1]);
   assign grant_first  = (burst_w != burst_aw) && (wfifo_room != '0) && !bist_busy &&
-                        (w_stream ? pay_after_urgent[first_slot[0]] : hdr_after_urgent[first_slot[0]]);
+                        (w_stream ? pay_after_record[first_slot[0]] : hdr_after_record[first_slot[0]]);
   assign grant_second = grant_first && second_valid && (wfifo_room >= (WFIFO_BITS+1)'(2)) &&
-                        (second_stream ? pay_after_urgent[second_slot[0]] : hdr_after_urgent[second_slot[0]]);
+                        (second_stream ? pay_after_record[second_slot[0]] : hdr_after_record[second_slot[0]]);
 
   always_comb begin
     hdr_data_read = 2'b00;
@@ -498,8 +518,8 @@ module hds_wr_master #(
     hdr_data_read_slot_odd  = (!w_stream && first_slot[0]) ? first_slot : second_slot;
     pay_data_read_slot_even = (w_stream && !first_slot[0]) ? first_slot : second_slot;
     pay_data_read_slot_odd  = (w_stream && first_slot[0]) ? first_slot : second_slot;
-    hdr_after_read = hdr_after_urgent & ~hdr_data_read;
-    pay_after_read = pay_after_urgent & ~pay_data_read;
+    hdr_after_read = hdr_after_record & ~hdr_data_read;
+    pay_after_read = pay_after_record & ~pay_data_read;
   end
 
   // read position in the burst queue
@@ -813,18 +833,11 @@ module hds_wr_master #(
   logic         direct;
   logic         direct_assembly;
   logic         direct_new;
-  logic [255:0] readback_line;
-  logic         record_write_done;
-  logic         location_pair;
-  logic         hdr_read_room;
-  logic         pay_read_room;
 
   assign direct          = !spill_valid && (location_count == '0) && !readback_valid;
   assign direct_assembly = direct && assembly_valid && (out_count <= 4'(OUT_DEPTH - 1));
   assign direct_new      = direct && new_valid && (!assembly_valid || direct_assembly) &&
                            (out_count + {3'd0, direct_assembly} <= 4'(OUT_DEPTH - 1));
-  assign readback_line   = readback_pair ? (readback_bank ? pay_read_data_odd : pay_read_data_even)
-                                         : (readback_bank ? hdr_read_data_odd : hdr_read_data_even);
 
   always_comb begin
     out_push           = 2'b00;
@@ -846,49 +859,30 @@ module hds_wr_master #(
     end
   end
 
-  // record line writes and read-back
-  // Record lines go to the pair with fewer staged data lines unless the spill is urgent,
-  // because a record line in a busy pair can wait long for its read-back slot. The line counts
-  // are compared a cycle early to keep the rotator counters off the macro address paths.
-  logic pay_less_busy;
-  logic prefer_pay;
-  logic hdr_record_slot;
-  logic pay_record_slot;
+  // record line read-back
+  logic                     record_write_done;
+  logic                     location_write;
+  logic [1:0]               location_write_entry;
+  logic [LOCATION_BITS-1:0] location_write_index;
+  logic [1:0]               location_entry;
+  logic [255:0]             readback_line;
 
-  always_ff @(posedge clk) begin
-    pay_less_busy <= (pay_occupancy < hdr_occupancy);
-  end
-
-  assign prefer_pay   = pay_less_busy || !hdr_region_room;
-  // a slot left in the other pair is taken when the preferred pair has none
-  assign hdr_record_slot = hdr_region_room && hdr_after_read[hdr_record_write_bank];
-  assign pay_record_slot = pay_region_room && pay_after_read[pay_record_write_bank];
-  assign write_to_hdr    = urgent ? urgent_hdr
-                                  : (record_write_wanted && hdr_record_slot && (!prefer_pay || !pay_record_slot));
-  assign write_to_pay    = urgent ? urgent_pay
-                                  : (record_write_wanted && pay_record_slot && (prefer_pay || !hdr_record_slot));
   assign record_write_done = write_to_hdr || write_to_pay;
   assign record_write_data = spill_line;
-  assign hdr_record_write  = write_to_hdr;
-  assign pay_record_write  = write_to_pay;
 
-  // The location bit is stored a cycle after its record line is written, to keep the bank
-  // arbitration off the bit array's write enables. A read-back in that cycle takes it from the register.
-  logic                     location_write;
-  logic                     location_write_pair;
-  logic [LOCATION_BITS-1:0] location_write_index;
-
-  assign location_pair  = (location_write && (location_write_index == location_head)) ? location_write_pair
-                                                                                      : location_bits[location_head];
-  assign hdr_read_room  = !(write_to_hdr && (hdr_record_write_bank == hdr_record_read_bank)) &&
-                          hdr_after_read[hdr_record_read_bank];
-  assign pay_read_room  = !(write_to_pay && (pay_record_write_bank == pay_record_read_bank)) &&
-                          pay_after_read[pay_record_read_bank];
+  // The location {pair, bank} is stored a cycle after its record line is written, to keep the bank
+  // arbitration off the array's write enables. A read-back in that cycle takes it from the register.
+  assign location_entry = (location_write && (location_write_index == location_head)) ? location_write_entry
+                                                                                     : location_bits[location_head];
   assign readback_issue = (location_count != '0) &&
                           (out_count + (readback_valid ? 4'd2 : 4'd0) <= 4'(OUT_DEPTH - 2)) &&
-                          (location_pair ? pay_read_room : hdr_read_room);
-  assign hdr_record_read = readback_issue && !location_pair;
-  assign pay_record_read = readback_issue && location_pair;
+                          (location_entry[1] ? pay_after_read[location_entry[0]] : hdr_after_read[location_entry[0]]);
+  assign hdr_record_read = {readback_issue && !location_entry[1] && location_entry[0],
+                            readback_issue && !location_entry[1] && !location_entry[0]};
+  assign pay_record_read = {readback_issue && location_entry[1] && location_entry[0],
+                            readback_issue && location_entry[1] && !location_entry[0]};
+  assign readback_line   = readback_pair ? (readback_bank ? pay_read_data_odd : pay_read_data_even)
+                                         : (readback_bank ? hdr_read_data_odd : hdr_read_data_even);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -911,12 +905,12 @@ module hds_wr_master #(
   end
 
   always_ff @(posedge clk) begin
-    readback_pair <= location_pair;
-    readback_bank <= location_pair ? pay_record_read_bank : hdr_record_read_bank;
-    location_write_pair  <= write_to_pay;
+    readback_pair <= location_entry[1];
+    readback_bank <= location_entry[0];
+    location_write_entry <= {write_to_pay, write_to_pay ? pay_record_bank : hdr_record_bank};
     location_write_index <= location_tail;
     if (location_write) begin
-      location_bits[location_write_index] <= location_write_pair;
+      location_bits[location_write_index] <= location_write_entry;
     end
   end
 
@@ -1006,6 +1000,22 @@ module hds_wr_master #(
     end
   end
 
+  // last line of each stream in the newest released completion
+  logic [11:0] released [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released[0] <= 12'hfff;
+      released[1] <= 12'hfff;
+    end else if (cpl_load) begin
+      for (int s = 0; s < 2; s++) begin
+        if (range_used[s]) begin
+          released[s] <= range_last[s];
+        end
+      end
+    end
+  end
+
   assign error_pop = head_valid ? range_stale : 2'b00;
   assign cpl_load  = head_valid && (&range_acked) && !(|range_stale) && (!cpl_valid || cpl_ready) && !bist_busy;
   assign out_pop   = cpl_load;
@@ -1031,16 +1041,25 @@ module hds_wr_master #(
   end
 
   // input hold
-  logic [9:0]  record_room;
+  logic        hdr_pair_open;
+  logic        pay_pair_open;
+  logic [11:0] hdr_unreleased;
+  logic [11:0] pay_unreleased;
   logic        hold;
 
-  assign hdr_occupancy = hdr_alloc_seq - read_seq[0];
-  assign pay_occupancy = pay_alloc_seq - read_seq[1];
-  assign record_room   = 10'(HDR_RECORD_LINES) - {2'd0, hdr_record_count} +
-                         10'(PAY_RECORD_LINES) - {1'd0, pay_record_count};
+  assign hdr_occupancy  = hdr_alloc_seq - read_seq[0];
+  assign pay_occupancy  = pay_alloc_seq - read_seq[1];
+  assign hdr_pair_open  = (hdr_record_count_even <= 6'(HDR_RING_LINES - RING_HOLD_LINES)) &&
+                          (hdr_record_count_odd <= 6'(HDR_RING_LINES - RING_HOLD_LINES));
+  assign pay_pair_open  = (pay_record_count_even <= 8'(PAY_RING_LINES - RING_HOLD_LINES)) &&
+                          (pay_record_count_odd <= 8'(PAY_RING_LINES - RING_HOLD_LINES));
+  assign hdr_unreleased = hdr_alloc_seq - released[0];
+  assign pay_unreleased = pay_alloc_seq - released[1];
   assign hold = (hdr_occupancy >= 12'(HDR_DATA_LINES - HDR_HOLD_LINES)) ||
                 (pay_occupancy >= 12'(PAY_DATA_LINES - PAY_HOLD_LINES)) ||
-                (record_room < 10'(RECORD_HOLD_LINES)) ||
+                !(hdr_pair_open || pay_pair_open) ||
+                (hdr_unreleased >= 12'(RELEASE_HOLD_LINES)) ||
+                (pay_unreleased >= 12'(RELEASE_HOLD_LINES)) ||
                 (queue_free <= 6'(QUEUE_HOLD)) ||
                 (close_count[0] >= 5'(CLOSE_HOLD)) ||
                 (close_count[1] >= 5'(CLOSE_HOLD)) ||
