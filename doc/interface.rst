@@ -921,10 +921,12 @@ The instruction register and the run request update on the falling edge of ``tck
 with the bit at 1 gives a run request one ``tck`` period long, and ``trst_n`` never gives one, so a TAP reset never
 starts a run.
 
-When the synchronized done is 0 at Capture-DR, bit 0 and every other bit are captured as 0. A change of
-instruction takes more ``tck`` cycles than the done flag needs to cross back, so a capture after a request never
-reports the previous run. A run of the 256-word macros takes 2,560 cycles of ``clk`` (2.6 us), so the result is
-ready within 100 ``tck`` cycles (4 us) of the request.
+Capture-DR takes done and the results only when the synchronized done has been 1 on two rising edges of ``tck`` in
+a row, and every bit is captured as 0 otherwise. A reset or a start clears done at once and the results only after
+the TAP has seen done low, so a capture reads either a finished run or zeros. A change of instruction takes more
+``tck`` cycles than the done flag needs to cross back, so a capture after a request never reports the previous run.
+A run of the 256-word macros takes 2,560 cycles of ``clk`` (2.6 us), so the result is ready within 100 ``tck``
+cycles (4 us) of the request.
 
 .. list-table::
    :header-rows: 1

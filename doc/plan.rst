@@ -479,9 +479,10 @@ cycles of quiet ports after the reset has reached every branch.
 
 A reset of the clk domain alone discards everything in flight: packets, staged lines, records, open bursts and
 completions. Outstanding host bursts are abandoned. Registers return to their reset values, the counters to 0 and
-the BIST results to 0 with done low. After reset ends, every context word and every ring pointer is cleared by
-hardware, so every queue starts disabled with no credit and every ring at line 0. A configuration request that
-arrives during the clear waits for READY and is then served normally.
+BIST done to 0. The BIST results return to 0 after reset ends, once the TAP has seen done low (two rising edges of
+``tck``, or ``trst_n`` low). After reset ends, every context word and every ring pointer is cleared by hardware, so
+every queue starts disabled with no credit and every ring at line 0. A configuration request that arrives during
+the clear waits for READY and is then served normally.
 
 ``trst_n`` resets the TAP alone, asynchronously, as IEEE 1149.1 requires. The instruction returns to IDCODE.
 Traffic, a BIST run in progress and the BIST results are left untouched, and a TAP reset never starts a BIST run.
@@ -534,7 +535,10 @@ constraints name the clock on it ``scan_clk``.
 
 ``tck`` is asynchronous to ``clk`` and ``scan_clk``. The BIST request crosses into ``clk`` through a two-flop
 synchronizer. The done flag crosses back through a two-flop synchronizer clocked by ``tck``, and the results, held
-in the clk domain, are sampled only when the synchronized done is 1.
+in the clk domain, are sampled only when the synchronized done is 1 on two rising edges of ``tck`` in a row. The
+synchronized done returns to ``clk`` through a third two-flop synchronizer, which reset and every start clear. The
+scheduler clears the results only while done is 0 and this returned flag, sampled after the clear, is 0 as well.
+A capture therefore reads the results of a finished run or zeros, and never the results while they change.
 
 Timing exceptions
 =================
@@ -566,9 +570,9 @@ idle clock ports are given under Clocks and modes.
      - every mode
      - ``tck`` to ``clk`` and ``clk`` to ``tck`` (``scan_clk`` in place of ``clk`` in shift)
      - maximum delay 1 ns without clock latency, no hold check
-     - The run request and the done flag cross through two-flop synchronizers, and the results are held in the clk
-       domain and read only after the synchronized done. Each crossing is bounded, not timed against the source
-       edge.
+     - The run request, the done flag and the TAP's synchronized done cross through two-flop synchronizers, and the
+       results are held in the clk domain and read only after the synchronized done. Each crossing is bounded,
+       not timed against the source edge.
    * - top
      - func, mbist
      - from ``trst_n``

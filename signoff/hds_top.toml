@@ -118,9 +118,15 @@ from = ["u_bist_sched.done"]
 reason = "BIST done from clk into tck through the TAP's two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.u_done_sync.stage2"]
+gated_by = ["u_bist_sched.start"]
+reason = "the TAP's synchronized done back into clk through the scheduler's two-flop synchronizer, cleared at a start"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_bist_sched.result"]
-reason = "results are held in the clk domain and captured at Capture-DR only when the synchronized done is 1"
+reason = "results are held in the clk domain and captured at Capture-DR only after the synchronized done on two tck edges"
 
 [[allow]]
 what = "constant_output"

@@ -1496,11 +1496,46 @@ module hds_tb;
     tap.stop();
   endtask
 
+  // a run with the macros blocked by scan mode for 10 cycles from delay, so that every macro fails
+  task automatic blocked_run(int delay);
+    bit [511:0] captured;
+    bit [3:0] ir;
+    tap.ir_scan(IR_MBIST_RUN, ir);
+    tap.dr_scan(1, 512'h1, captured);
+    wait_cycles(delay);
+    drive_scan(1'b1, 1'b0);
+    wait_cycles(10);
+    drive_scan(1'b0, 1'b0);
+    wait_cycles(3000);
+  endtask
+
+  // MBIST_RESULT captured on the third rising edge of tck from the next falling one, with rst_n falling
+  // lead ns before that edge
+  task automatic reset_capture(real lead, output bit [511:0] captured);
+    realtime capture_at;
+    @(negedge tck);
+    capture_at = $realtime + 140.0;
+    fork
+      tap.dr_scan(19, '0, captured);
+      begin
+        #(capture_at - lead - $realtime);
+        reset_remaining = 32;
+      end
+    join
+  endtask
+
+  function void check_capture(bit [511:0] captured, bit [511:0] finished, string name);
+    if (captured[0] ? captured[18:0] != finished[18:0] : captured[18:0] != '0)
+      model.fail($sformatf("%s reads %h, the finished run %h", name, captured[18:0], finished[18:0]));
+  endfunction
+
   task automatic run_bist();
     bit [511:0] captured;
+    bit [511:0] finished;
     bit [3:0] ir;
     int polls;
     int request_at;
+    watchdog = 200000;
     start();
     tap.start();
     tap.reset_by_mode();
@@ -1584,16 +1619,29 @@ module hds_tb;
     // r0,w1 of the 64-word ones, where either cause gives the same or the next address.
     tap.start();
     for (int delay = 320; delay <= 370; delay += 50) begin
-      tap.ir_scan(IR_MBIST_RUN, ir);
-      tap.dr_scan(1, 512'h1, captured);
-      wait_cycles(delay);
-      drive_scan(1'b1, 1'b0);
-      wait_cycles(10);
-      drive_scan(1'b0, 1'b0);
-      wait_cycles(3000);
+      blocked_run(delay);
       read_result(307, captured);
       check_blocked_result(captured);
     end
+
+    // Capture-DR on each of the first three tck edges after an rst_n clear of a failing run, and the first
+    // capture after a start. Every capture must read that run or zeros.
+    for (int lead = 8; lead <= 88; lead += 20) begin
+      blocked_run(320);
+      read_result(19, finished);
+      if (finished[0] != 1'b1 || finished[1] != 1'b1 || finished[10] != 1'b1)
+        model.fail($sformatf("blocked BIST run before a reset reads %h", finished[18:0]));
+      reset_capture(real'(lead), captured);
+      check_capture(captured, finished, $sformatf("Capture-DR %0d ns after rst_n fell", lead));
+      wait_cycles(READY_CYCLES);
+    end
+    blocked_run(320);
+    read_result(19, finished);
+    tap.ir_scan(IR_MBIST_RUN, ir);
+    tap.dr_scan(1, 512'h1, captured);
+    read_result(19, captured);
+    check_capture(captured, finished, "first Capture-DR after a start");
+    wait_cycles(3000);
     tap.stop();
 
     model.clear_memories();

@@ -60,9 +60,9 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # test clock crossings
-# tck is asynchronous to the core clock. The run request and the done flag cross through two-flop
-# synchronizers and the results are read only after the synchronized done, so each crossing is bounded to
-# one period of its destination clock and not timed against the source edge.
+# tck is asynchronous to the core clock. The run request, the done flag and the TAP's synchronized done cross
+# through two-flop synchronizers and the results are read only after the synchronized done, so each crossing is
+# bounded to one period of its destination clock and not timed against the source edge.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks tck] -to [get_clocks $clock_name]
 # a synchronized crossing has no hold requirement against the source clock
 set_false_path -hold -from [get_clocks tck] -to [get_clocks $clock_name]

@@ -2,6 +2,7 @@ module hds_bist_sched (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         run_toggle,
+  input  logic         tap_done,
   output logic         start,
   input  logic [3:0]   port_busy,
   input  logic [3:0]   port_done,
@@ -25,6 +26,7 @@ module hds_bist_sched (
   logic [305:0] gathered;
   logic [3:0]   port_busy_registered;
   logic [3:0]   port_done_registered;
+  logic         tap_done_low;
 
   // run request from the tck domain
   hds_sync #(
@@ -91,11 +93,23 @@ module hds_bist_sched (
       gathered[9*(28+index) +: 9] = {top_fail_addr[8*index +: 8], top_fail[index]};
   end
 
+  // done as the TAP sees it, inverted and cleared with done, so that it reads low only from a later sample
+  hds_sync #(
+    .WIDTH(1)
+  ) u_tap_done_sync (
+    .clk      (clk),
+    .rst_n    (rst_n && !start),
+    .async_in (!tap_done),
+    .sync_out (tap_done_low)
+  );
+
+  // The results are cleared only once the TAP has seen done low, because a Capture-DR takes them
+  // whenever its synchronized done is 1.
   always_ff @(posedge clk) begin
-    if (!rst_n || start)
-      result <= '0;
-    else if (busy && all_finished)
+    if (busy && all_finished)
       result <= gathered;
+    else if (!done && tap_done_low)
+      result <= '0;
   end
 
 endmodule

@@ -6,6 +6,7 @@ module hds_tap (
   output logic         tdo,
   output logic         run_toggle,
   input  logic         done,
+  output logic         done_synchronized,
   input  logic [305:0] result
 );
 
@@ -39,7 +40,7 @@ module hds_tap (
   logic [306:0] data_shift;
   logic         data_bit;
   logic         run_request;
-  logic         done_synchronized;
+  logic         done_held;
   logic         selected_tdo;
 
   // controller state diagram of IEEE 1149.1 (Standard Test Access Port and Boundary-Scan Architecture)
@@ -100,11 +101,20 @@ module hds_tap (
     .sync_out (done_synchronized)
   );
 
+  // Done counts at Capture-DR only after two rising edges in a row. A done sampled on one edge alone may not
+  // yet have reached the scheduler, which clears the results once the returned flag reads low.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      done_held <= 1'b0;
+    else
+      done_held <= done_synchronized;
+  end
+
   // identification and result register
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
       if (instruction == MBIST_RESULT)
-        data_shift <= done_synchronized ? {result, 1'b1} : '0;
+        data_shift <= (done_synchronized && done_held) ? {result, 1'b1} : '0;
       else
         data_shift <= {275'd0, IDCODE_VALUE};
     end else if (state == SHIFT_DR) begin

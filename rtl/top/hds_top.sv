@@ -156,6 +156,7 @@ module hds_top (
   logic                bist_start;
   logic                bist_running;
   logic                bist_done;
+  logic                bist_done_synchronized;
   logic [305:0]        bist_result;
   logic [3:0]          port_bist_busy;
   logic [3:0]          port_bist_done;
@@ -545,20 +546,22 @@ module hds_top (
 
   // test access and memory test
   hds_tap u_tap (
-    .tck        (tck),
-    .trst_n     (trst_n),
-    .tms        (tms),
-    .tdi        (tdi),
-    .tdo        (tdo),
-    .run_toggle (run_toggle),
-    .done       (bist_done),
-    .result     (bist_result)
+    .tck               (tck),
+    .trst_n            (trst_n),
+    .tms               (tms),
+    .tdi               (tdi),
+    .tdo               (tdo),
+    .run_toggle        (run_toggle),
+    .done              (bist_done),
+    .done_synchronized (bist_done_synchronized),
+    .result            (bist_result)
   );
 
   hds_bist_sched u_bist_sched (
     .clk            (core_clk),
     .rst_n          (top_rst_n),
     .run_toggle     (run_toggle),
+    .tap_done       (bist_done_synchronized),
     .start          (bist_start),
     .port_busy      (port_bist_busy),
     .port_done      (port_bist_done),
