@@ -38,6 +38,7 @@ class Master:
 class Design:
     def __init__(self, path):
         self.path = path
+        self.name = ""
         self.units = 1000
         self.die = (0, 0, 0, 0)
         self.rows = []
@@ -52,6 +53,9 @@ class Design:
     def _read(self, path):
         with open(path) as handle:
             text = handle.read()
+        name = re.search(r"^DESIGN (\S+) ;", text, re.M)
+        if name:
+            self.name = name.group(1)
         units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
         if units:
             self.units = int(units.group(1))
@@ -146,7 +150,28 @@ def read_lef(paths):
     return masters
 
 
-def scan_source(design, net):
+@dataclass
+class Block:
+    """A hardened block placed in a level, with its own chains by scan_in pin."""
+    design: Design
+    chains: dict
+
+
+def read_block(path):
+    design = Design(path)
+    ports = sorted(int(name[8:-1]) for name in design.pins if re.fullmatch(r"scan_in\[\d+\]", name))
+    if not ports or ports != list(range(ports[0], ports[0] + len(ports))):
+        raise ValueError(f"{path} has no contiguous scan_in ports")
+    chains = trace_chains(design, ports[0], len(ports))
+    return Block(design, {chain["scan_in"]: chain for chain in chains})
+
+
+def block_output(design, blocks, owner, terminal):
+    block = blocks.get(design.components[owner].master) if blocks else None
+    return block is not None and terminal in block.design.pins and block.design.pins[terminal].direction == "OUTPUT"
+
+
+def scan_source(design, net, blocks=None):
     """Driver of a scan net behind the buffers and inverters that repair put on it, and the inverters passed."""
     inversions = 0
     for _ in range(64):
@@ -155,7 +180,7 @@ def scan_source(design, net):
             if owner == "PIN":
                 if design.pins[terminal].direction == "INPUT":
                     driver = (owner, terminal)
-            elif terminal in ("Y", "Q", "QN"):
+            elif terminal in ("Y", "Q", "QN") or block_output(design, blocks, owner, terminal):
                 driver = (owner, terminal)
         if driver is None or driver[0] == "PIN" or driver[1] != "Y":
             return driver, inversions
@@ -167,23 +192,24 @@ def scan_source(design, net):
     raise ValueError(f"net {net} lies behind more than 64 buffers")
 
 
-def trace_chains(design, first_port, count):
-    """Follows each chain from scan_in[n] over SI and QN to its scan_out port, through repair buffers."""
+def trace_chains(design, first_port, count, blocks=None):
+    """Follows each chain from scan_in[n] over SI and QN to its scan_out port, through repair buffers and lockup
+    latches. A chain that enters a hardened block named in blocks (by master) follows that block's own chain
+    from the scan_in pin to its scan_out pin."""
+    blocks = blocks or {}
     successors = {}
     inverted = {}
-    lockups = {}
     for (owner, terminal), net in design.pin_net.items():
-        if terminal == "SI":
-            source, inversions = scan_source(design, net)
-            successors.setdefault(source, []).append(owner)
-            inverted[owner] = inversions
-        elif terminal == "D" and design.components[owner].master.startswith("DLL"):
-            source, inversions = scan_source(design, net)
-            lockups[source] = (owner, inversions)
+        master = design.components[owner].master
+        block = blocks.get(master)
+        if terminal == "SI" or (terminal == "D" and master.startswith("DLL")) or (block and terminal in block.chains):
+            source, inversions = scan_source(design, net, blocks)
+            successors.setdefault(source, []).append((owner, terminal))
+            inverted[(owner, terminal)] = inversions
     outputs = {}
     for name, pin in design.pins.items():
         if name.startswith("scan_out[") and pin.net:
-            source, inversions = scan_source(design, pin.net)
+            source, inversions = scan_source(design, pin.net, blocks)
             outputs[source] = (name, inversions)
 
     chains = []
@@ -193,25 +219,48 @@ def trace_chains(design, first_port, count):
             raise ValueError(f"{port} is not a port of the design")
         source = ("PIN", port)
         flops = []
+        lockups = []
+        lockup_last = False
         inversions = 0
+        wire = 0.0
+        previous = None
         seen = set()
         while source in successors:
             owners = successors[source]
             if len(owners) != 1:
                 raise ValueError(f"{source[1] if source[0] == 'PIN' else source[0]} drives {len(owners)} scan inputs")
-            flop = owners[0]
-            if flop in seen:
-                raise ValueError(f"chain from {port} loops at {flop}")
-            seen.add(flop)
-            flops.append(flop)
-            inversions += inverted[flop]
-            source = (flop, "QN")
-        lockup = None
-        if source in lockups:
-            lockup, passed = lockups[source]
-            inversions += passed
-            source = (lockup, "Q")
+            element = owners[0]
+            owner, terminal = element
+            if element in seen:
+                raise ValueError(f"chain from {port} loops at {owner}")
+            seen.add(element)
+            inversions += inverted[element]
+            block = blocks.get(design.components[owner].master)
+            if block is not None:
+                inner = block.chains[terminal]
+                if inner["scan_out"] is None:
+                    raise ValueError(f"chain from {port} enters {owner} at {terminal} and reaches no scan_out pin there")
+                flops.extend(f"{owner}/{flop}" for flop in inner["flops"])
+                lockups.extend(f"{owner}/{lockup}" for lockup in inner["lockups"])
+                lockup_last = inner["lockup"] is not None
+                inversions += inner["inversions"]
+                wire += inner["wire"]
+                previous = None
+                source = (owner, inner["scan_out"])
+            elif terminal == "D":
+                lockups.append(owner)
+                lockup_last = True
+                source = (owner, "Q")
+            else:
+                if previous is not None:
+                    a, b = design.components[previous], design.components[owner]
+                    wire += design.um(abs(a.x - b.x) + abs(a.y - b.y))
+                flops.append(owner)
+                lockup_last = False
+                previous = owner
+                source = (owner, "QN")
         output, passed = outputs.get(source, (None, 0))
-        chains.append({"scan_in": port, "scan_out": output, "flops": flops, "lockup": lockup,
-                       "inversions": inversions + passed})
+        chains.append({"scan_in": port, "scan_out": output, "flops": flops, "lockups": lockups,
+                       "lockup": lockups[-1] if lockup_last else None, "inversions": inversions + passed,
+                       "wire": wire})
     return chains
