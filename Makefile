@@ -12,7 +12,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: ir-spread-top ir-spread-top-lumped all ci bench bench-port bench-top synth-port synth-top equivalence-port equivalence-port-scan \
 	place-port place-top abstract-port finish-port finish-top check-floorplan check-floorplan-top \
-	early-port early-top model signoff signoff-port signoff-top signoff-scripts vt-share vt-share-final FORCE
+	early-port early-top model signoff signoff-port signoff-top signoff-scripts vt-share vt-share-final chain-report handoff FORCE
 
 all: synth-port synth-top
 
@@ -109,7 +109,8 @@ equivalence-port-scan: $(PORT_DIR)/equivalence/scan/pass
 # Each stage script reads the previous stage's database from the level's folder and fails the make on an
 # unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply.
 LAYOUT_STAGES := floorplan pdn scan_swap place
-LAYOUT_SCRIPTS := $(wildcard flow/*.tcl flow/config/*.tcl)
+# The constraints written for hand-off come from the final database, so their script redoes no layout.
+LAYOUT_SCRIPTS := $(filter-out flow/sdc.tcl,$(wildcard flow/*.tcl flow/config/*.tcl))
 LAYOUT_HOOKS := tools/tools.mk $(wildcard tools/hooks/*.tcl)
 # the partition's stages do not read the top's scripts, so a change there leaves the partition alone
 PORT_LAYOUT_SCRIPTS := $(filter-out flow/top_% flow/flat_timing.tcl flow/config/hds_top.tcl,$(LAYOUT_SCRIPTS))
@@ -147,10 +148,8 @@ $(TOP_DIR)/6_legalize.def: $(TOP_DIR)/layout.inputs $(PORT_VIEW_LIB)
 place-top: $(TOP_DIR)/6_legalize.def
 
 # partition views for the top
-# The top is placed and timed against the routed partition's views, one Liberty file per corner.
-$(PORT_VIEW_LIB) $(PORT_VIEW_LEF) &: $(PORT_DIR)/10_final.def
-	$(MAKE) --no-print-directory views-port
-
+# The top is placed and timed against the routed partition's views, one Liberty file per corner, which
+# views-port writes (flow/layout.mk).
 abstract-port: $(PORT_VIEW_LIB)
 
 # layout from placement to GDS, for sign-off
@@ -196,6 +195,7 @@ early-top: $(TOP_DIR)/synth.v
 	signoff run signoff/hds_top.toml $(SIGNOFF_VARS) --early $< --out $(SIGNOFF_DIR)/hds_top.early
 
 signoff: signoff-port signoff-top signoff-scripts
+	@$(MAKE) --no-print-directory handoff
 
 # the project's own checks of what the sign-off command does not measure, on the final netlists
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-top vt-share-final flat-timing scan-sim-port scan-sim-top \
@@ -237,6 +237,61 @@ signoff-port signoff-top: signoff-%:
 
 include flow/layout.mk
 include flow/top.mk
+
+# chain report
+# Each of the 72 chains is followed on the routed DEFs from its scan_in port to its scan_out port, through the
+# partition chain it enters or through the top's own flops.
+TOP_SCAN_CHAINS := 72
+CHAIN_REPORT := $(TOP_DIR)/chains.rpt
+
+$(TOP_DIR)/chains.inputs: $(TOP_DIR)/10_final.def $(PORT_DIR)/10_final.def FORCE
+	$(call stamp,$(TOP_DIR)/10_final.def $(PORT_DIR)/10_final.def scripts/chain_report.py scripts/def_reader.py,$(TOP_SCAN_CHAINS))
+
+$(CHAIN_REPORT): $(TOP_DIR)/chains.inputs
+	@echo "chain report: $@"
+	@python3 scripts/chain_report.py $(TOP_DIR)/10_final.def --chains $(TOP_SCAN_CHAINS) --block $(PORT_DIR)/10_final.def \
+	  --order > $@ || { grep "^chain_report:" $@; exit 1; }
+	@grep -E "^hds_|stitched" $@
+
+chain-report: $(CHAIN_REPORT)
+
+# hand-off
+# Every view of both levels is copied into one folder with the digest of each file. The simulation logs are
+# those that signoff-scripts writes, and each must have passed after its level's final netlists were written.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow fast
+handoff_views = $(BUILD)/$(1)/$(1).gds=$(1)/$(1).gds $(BUILD)/$(1)/abstract/$(1).lef=$(1)/$(1).lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib=$(1)/$(1)_$(corner).lib) \
+	$(BUILD)/$(1)/10_final.v=$(1)/$(1).v $(BUILD)/$(1)/10_final.spef=$(1)/$(1).spef \
+	$(foreach mode,$(MODES),$(BUILD)/$(1)/sdc/$(mode).sdc=$(1)/$(1)_$(mode).sdc)
+HANDOFF := $(call handoff_views,hds_port) $(call handoff_views,hds_top) $(CHAIN_REPORT)=chains.rpt
+HANDOFF_FILES := $(foreach pair,$(HANDOFF),$(firstword $(subst =, ,$(pair))))
+SIM_RUNS := scan bist_clean bist_faulty reset
+SIM_LOGS := $(foreach level,hds_port hds_top,$(foreach run,$(SIM_RUNS),$(SIM_DIR)/$(level)/$(run).log))
+
+$(BUILD)/handoff.inputs: $(HANDOFF_FILES) FORCE
+	$(call stamp,$(HANDOFF_FILES) $(wildcard $(SIM_LOGS)),$(HANDOFF) $(SIM_LOGS))
+
+$(HANDOFF_DIR)/MANIFEST: $(BUILD)/handoff.inputs
+	@for log in $(SIM_LOGS); do \
+	  summary=$$(grep -E "^(scan|bist|reset) hds_" $$log 2>/dev/null | tail -1); \
+	  case "$$summary" in *PASS) ;; *) echo "handoff: $$log has no passing result"; exit 1 ;; esac; \
+	  netlists="$(PORT_DIR)/10_final.v"; \
+	  case $$log in */hds_top/*) netlists="$$netlists $(TOP_DIR)/10_final.v" ;; esac; \
+	  for netlist in $$netlists; do \
+	    test $$log -nt $$netlist || { echo "handoff: $$log is older than $$netlist"; exit 1; }; \
+	  done; \
+	done
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/hds_port $(HANDOFF_DIR)/hds_top $(HANDOFF_DIR)/sim
+	@for pair in $(HANDOFF); do cp $${pair%%=*} $(HANDOFF_DIR)/$${pair#*=} || exit 1; done
+	@for log in $(SIM_LOGS); do \
+	  cp $$log $(HANDOFF_DIR)/sim/$$(basename $$(dirname $$log))_$$(basename $$log) || exit 1; \
+	done
+	@cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	@cd $(HANDOFF_DIR) && find . -type f | sort | xargs ls -l | awk '{ printf "handoff: %12d  %s\n", $$5, $$9 }'
+
+handoff: $(HANDOFF_DIR)/MANIFEST
 
 # models
 ifneq ($(wildcard formal/model.mk),)

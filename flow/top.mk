@@ -1,4 +1,4 @@
-.PHONY: route-top report-top gds-top picture-top flat-timing
+.PHONY: route-top report-top gds-top picture-top flat-timing views-top sdc-top
 
 # top from placement to the routed database
 # Tree and func repair, capture and shift repair, routing, then one repair round on the routed wires in each
@@ -23,9 +23,32 @@ $(TOP_DIR)/10_final.v $(TOP_DIR)/10_final.spef: $(TOP_DIR)/10_final.def
 
 route-top: $(TOP_DIR)/10_final.def
 
+# views of the top, against the partition's views of each corner
+TOP_CORNERS := slow fast
+TOP_VIEWS := $(TOP_DIR)/abstract/hds_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/abstract/hds_top_$(corner).lib)
+TOP_VIEW_SOURCES = $(TOP_DIR)/10_final.spef flow/config/hds_top.tcl $(wildcard constraints/hds_top/*.sdc) \
+	$(PORT_VIEW_LEF) $(PORT_VIEW_LIB) $(wildcard $(PORT_VIEW_LIB:_slow.lib=_fast.lib))
+
+$(TOP_DIR)/views.inputs: $(TOP_DIR)/10_final.def $(PORT_VIEWS) FORCE
+	$(call stamp,$< $(TOP_VIEW_SOURCES) $(VIEW_INPUTS),$(TOP_CORNERS) $(PNR_FLAGS))
+
+$(TOP_VIEWS) &: $(TOP_DIR)/views.inputs
+	$(call write_views,hds_top,$(TOP_LAYOUT_VIEWS),$(TOP_CORNERS),$(TOP_VIEWS))
+
+views-top: $(TOP_VIEWS)
+
+TOP_SDC_FILES := $(foreach mode,$(MODES),$(TOP_DIR)/sdc/$(mode).sdc)
+
+$(TOP_DIR)/sdc.inputs: $(TOP_DIR)/10_final.def $(PORT_VIEWS) FORCE
+	$(call stamp,$< $(TOP_VIEW_SOURCES) $(SDC_INPUTS),$(MODES) $(PNR_FLAGS))
+
+$(TOP_SDC_FILES) &: $(TOP_DIR)/sdc.inputs
+	$(call write_sdc,hds_top,$(TOP_LAYOUT_VIEWS),$(TOP_SDC_FILES))
+
+sdc-top: $(TOP_SDC_FILES)
+
 # timing of one stage in every mode, at both corners
 TOP_REPORT_STAGE ?= 10_final
-TOP_CORNERS := slow fast
 
 report-top:
 	@for mode in $(MODES); do \
