@@ -98,7 +98,8 @@ The block has 72 chains: 16 in each partition (``scan_in`` bits 16n to 16n+15 fo
 (bits 64 to 71). The chip's compressor lies outside the block and drives them, as the chip's DFT references
 describe (*DFT insertion*, section 3.1, and the external flow in *EDT external and internal flow*, section 2).
 Chains are balanced within 2% of each other at each level. A lockup latch ends every partition chain at the
-partition boundary. The chain report gives the order, length and lockup latches of every chain.
+partition boundary. The chain report (``make chain-report``) gives the order, length and lockup latches of every
+chain, traced on the routed layouts of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +120,9 @@ own clock and holds the test mode. ``trst_n`` held low keeps it quiet. In scan m
 return their write data, so no unknown value reaches a chain, and their contents are kept. Clock gates take
 ``scan_en`` as their test enable.
 
-Test-mode constraints are delivered for each level and each mode (func, shift, capture, mbist) in
-``constraints/hds_top/`` and ``constraints/hds_port/``. A netlist simulation of each level (``make scan-sim-port``
+The constraints of each level and each mode (func, shift, capture, mbist) are kept in ``constraints/hds_top/``
+and ``constraints/hds_port/``, and are handed off as written from the final layout (see Hand-off views). A netlist
+simulation of each level (``make scan-sim-port``
 and ``make scan-sim-top``) shifts a pattern through every chain and checks captures with ``scan_en`` at 0 for
 unknown values.
 
@@ -198,29 +200,51 @@ sign-off and is not yet measured.
 Hand-off views
 ==============
 
+``make handoff`` builds every view below from the checkout and copies it into ``build/handoff/``, with the
+SHA-256 digest of each file in ``MANIFEST``. ``make signoff`` ends with it, after the sign-off command and the
+project's own checks. A file name carries its level (``hds_port`` or ``hds_top`` for LEVEL) and its mode.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 20 28 52
 
    * - View
+     - Files
      - Content
    * - GDS
-     - Routed layout of each level, the top with the partitions merged
+     - ``hds_port.gds``, ``hds_top.gds``
+     - Routed layout of each level, the top with the partitions merged. The kit's SRAMs have no drawn layout and
+       stay empty cells.
    * - LEF
+     - ``hds_port.lef``, ``hds_top.lef``
      - Abstract of each level, pins and blockages
    * - Liberty
-     - Timing views of each level at the slow and fast corners
+     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - Timing view of each level at the slow and fast corners, from the routed layout and its SPEF under the func
+       constraints
    * - netlist
+     - ``hds_port.v``, ``hds_top.v``
      - Final Verilog netlist of each level, scan stitched
    * - SPEF
-     - Extracted parasitics of each level at each corner
+     - ``hds_port.spef``, ``hds_top.spef``
+     - Extracted parasitics of each level. The kit's extraction rules hold one process corner, so one file serves
+       both corners.
    * - SDC
-     - Constraints of each level in the four modes
+     - ``LEVEL_MODE.sdc``
+     - Constraints of each level in each of the four modes, written from the final layout. The port budgets stand
+       against the clock arrival of that layout, so the files source nothing.
    * - chain report
-     - Order, length and lockup latches of the 72 chains
+     - ``chains.rpt``
+     - Order, length, parity and lockup latches of the 72 chains, traced from each ``scan_in`` port through the
+       partition or the top's own flops to its ``scan_out`` port
    * - BIST simulation
+     - ``sim/LEVEL_bist_clean.log``, ``sim/LEVEL_bist_faulty.log``
      - Netlist simulation of each level, clean and with one faulty macro
    * - scan and reset simulations
+     - ``sim/LEVEL_scan.log``, ``sim/LEVEL_reset.log``
      - Netlist simulations of each level: shift and capture through every chain, control outputs in reset
 
-The Makefile builds every view from the checkout.
+The simulation logs are those that ``make signoff`` writes on the final netlists, and the hand-off stops if one
+of them has not passed or is older than its netlists. The Liberty views carry the func arcs alone, so shift,
+capture and mbist across a partition boundary are timed on the netlists and SPEF of both levels, as
+``make flat-timing`` does.
