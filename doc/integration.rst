@@ -26,9 +26,11 @@ safe only because the host interface is reset with it.
 
 After reset the block clears its queue contexts and ring pointers, which takes 256 cycles. Until then
 ``rxN_tready`` and ``cfg_in_tready`` stay low, so an access in the first cycle after reset simply waits. Every
-branch of the reset pipeline releases in the same cycle, so the first ready is at a fixed cycle after ``rst_n``
-rises: 261 cycles for ``cfg_in_tready`` and 262 for every ``rxN_tready``, whose partitions add one ready register.
-Every queue starts disabled with no credit, so software must program the contexts before traffic is accepted.
+branch of the reset pipeline releases in the same cycle, so the readies rise at fixed edges. Counting the rising
+edges of ``clk`` from the first one at which ``rst_n`` is sampled high as edge 1, ``cfg_in_tready`` rises at edge
+261 and every ``rxN_tready`` at edge 262, one later because each partition registers its reset once more. The
+first transfer can therefore take place at edge 262 on ``cfg_in`` and at edge 263 on ``rxN``. Every queue starts
+disabled with no credit, so software must program the contexts before traffic is accepted.
 
 ``trst_n`` resets the TAP alone. It can be pulsed at any time without disturbing traffic or BIST results, and it
 never starts a BIST run. It must be held low in shift and capture.
@@ -129,9 +131,9 @@ unknown values.
 Memory test
 -----------
 
-All 34 SRAMs are tested by March C- at 1.0 GHz, started and read through the TAP. BIST is meant for an idle
-engine. It destroys the contents of every macro, including the queue contexts, so the engine must be programmed
-again after it.
+All 34 SRAMs are tested by March C- at 1.0 GHz, started and read through the TAP. A run must start on a drained
+engine, as the interface document states under Requests that meet. It destroys the contents of every macro,
+including the queue contexts, so the engine must be programmed again after it.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +159,8 @@ again after it.
      -
    * - 6
      - Program the queue contexts again.
-     - the engine clears contexts and ring pointers after the run, then raises READY
+     - the engine clears contexts and ring pointers after the run. Counted from the edge at which they fell in
+       step 2, every ``rxN_tready`` rises 2,821 cycles later and ``cfg_in_tready`` 2,823 cycles later.
 
 The macro numbering and the result layout are given in the interface document, section Test access port.
 

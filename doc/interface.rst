@@ -635,9 +635,15 @@ Requests are served one at a time in arrival order.
 Registers
 =========
 
-All registers are 64 bits wide. Fields not listed read as 0. A read of an unknown address returns error with
-data 0, and a write to a read-only register or an unknown address returns error and changes nothing. Counters
-are 32 bits and wrap.
+All registers are 64 bits wide. Fields not listed read as 0 and ignore writes. A read of an unknown address
+returns error with data 0, and a write to a read-only register or an unknown address returns error and changes
+nothing. Counters are 32 bits and wrap.
+
+A counter is updated at most 5 cycles after the edge at which its event is taken at the ports. The event is the
+first beat of the packet on ``rx`` for ``CNT_PKTS`` and the drop counters, its last beat for ``CNT_TRUNC``, the
+write response for ``CNT_WR_ERR`` and ``CNT_CQ_ERR``, the entry on ``cpl`` for ``CNT_CPL`` and the W beat of the
+line on ``cq`` for ``CNT_CQ_LINES``. ``CNT_CQ_LINES`` therefore counts a line when it is issued, not at its
+response.
 
 Partition registers (target 0 to 3)
 -----------------------------------
@@ -784,6 +790,9 @@ Top registers (target 4)
      - 0x4844_5300_0001
      - constant
 
+``CQ_BASE`` and ``CQ_RING_LOG2`` are changed only while no completion is in flight. ``CQ_FLUSH`` can be changed at
+any time.
+
 Queue context
 =============
 
@@ -890,7 +899,7 @@ resets to IDCODE.
    * - 0x8
      - MBIST_RUN
      - 1
-     - Update-DR with the bit at 1 requests a BIST run of all 34 macros.
+     - Captures 0. Update-DR with the bit at 1 requests a BIST run of all 34 macros.
    * - 0x9
      - MBIST_RESULT
      - 307
@@ -977,7 +986,9 @@ Requests that meet
      - The rest of the packet is accepted one beat every two cycles. The command runs after the packet's commit,
        and acceptance stays stopped until it is done.
    * - A configuration write of ``MAX_LEN`` and packets in flight
-     - Each packet uses the value in force at its first beat.
+     - A packet whose first beat ``rx`` takes after the edge at which ``cfg_req`` takes the write uses the new
+       value, and one taken before that edge the old value. A first beat taken at that same edge uses the old
+       value, or the new one when it follows a one-beat packet taken at the edge before.
    * - A configuration write of ``PORT_BASE`` and packets in flight
      - Not specified. Software changes it only on an idle port.
    * - Two configuration requests
@@ -993,7 +1004,16 @@ Requests that meet
      - The pair is free. A location bit records which pair holds each record line.
    * - Write responses and completions of a partition
      - A completion leaves only after every byte of its packet has a response. Completions leave in packet
-       order.
+       order. With ``cpl_ready`` high, a completion is presented on ``cpl_entry`` 2 cycles after the edge at
+       which ``wr_bvalid`` is taken for the last response of its packet and of every earlier packet (3 cycles
+       after ``wrN_bvalid`` at the top), or 1 cycle after the previous completion when that is later. A record
+       that is formed only after that response (a truncated packet whose last beat comes late), that waits for
+       its read-back from a record region or that waits for old errored ranges to be dropped leaves later, by a
+       time that is not specified.
+   * - Completions and completion lines
+     - With the completion bus, the port's line unit and the completion port free, an entry of partition N is
+       presented in its line on ``cq_awaddr`` at most ``CQ_FLUSH`` + 5 + N cycles after it is presented on
+       ``cpl_entry``, or 7 + N cycles for a ``CQ_FLUSH`` below 2.
    * - Errored write responses and completions
      - Every packet with bytes in an errored burst has ``write_error`` set. A stream keeps up to 4 separate
        errored line ranges for the completions still waiting. When its list is full, the newest range is widened
@@ -1009,10 +1029,15 @@ Requests that meet
    * - ``CQ_FLUSH`` expiry and a new entry of the same ring in one cycle
      - The order is free. The entry goes into this line or the next one of the same ring.
    * - BIST and traffic
-     - BIST is meant for an idle engine. From the start of the run, ``rx_tready``, ``cfg_req_ready`` and
-       ``cfg_in_tready`` are held low and nothing is sent. The outcome for packets, lines, records and
-       completions in flight is not specified, every macro's contents are lost, and the contexts and ring
-       pointers are cleared after the run.
+     - A run starts only on a drained engine, with no packet open at the ingress and no burst or completion
+       outstanding. After a run that does not, ``rst_n`` must be applied before the engine is used. A packet
+       open at the start of such a run is taken after it and commits its old context over the cleared one,
+       which enables its queue again with stale offsets, and completions of packets in flight can leave after
+       the queues have been programmed again. ``rx_tready``, ``cfg_req_ready`` and ``cfg_in_tready`` fall at one
+       edge at the start of the run, and after that edge no AW, W read or completion starts while the macros
+       are tested. A VALID that is already high stays high until its handshake, and W beats already read
+       ahead are sent. Every macro's contents are lost and the contexts and ring pointers are cleared after
+       the run. Registers and counters keep their values through BIST.
    * - A BIST request during a BIST run
      - The run restarts on every macro and the results are cleared.
    * - ``trst_n`` during a BIST run

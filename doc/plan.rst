@@ -157,11 +157,11 @@ at 65,535.
 Truncation
 ----------
 
-``MAX_LEN`` is sampled when the first beat enters the split, and the packet uses that value for its payload start
-and its truncation. Bytes beyond ``MAX_LEN`` are discarded. The packet is still accepted at full rate up to its
-``tlast`` beat. The beats after ``Lw`` is reached go to the back with zero header and payload counts, and the
-``tlast`` beat carries the lengths. The completion has ``truncated`` set. The context advances by the written
-bytes only. ``CNT_TRUNC`` counts truncated packets that are not dropped.
+A packet uses one value of ``MAX_LEN`` for its payload start and its truncation, taken with its first beat as
+*Interface* gives under Requests that meet. Bytes beyond ``MAX_LEN`` are discarded. The packet is still accepted
+at full rate up to its ``tlast`` beat. The beats after ``Lw`` is reached go to the back with zero header and
+payload counts, and the ``tlast`` beat carries the lengths. The completion has ``truncated`` set. The context
+advances by the written bytes only. ``CNT_TRUNC`` counts truncated packets that are not dropped.
 
 Host addresses
 --------------
@@ -217,10 +217,19 @@ less one. A burst is closed when one of these holds:
 A burst keeps a partial flag for each of its lines. For a flagged line the W output clears the strobes from the
 end lane up, and for the first line of a burst it clears them below the first lane.
 
-``FLUSH_TIME`` counts from a line's first byte both for the close of the line and for the issue of its burst, so
-no byte waits much more than ``FLUSH_TIME`` cycles for its burst. Formed bursts wait in a queue of 32, from which
-AW is issued ahead of W. The partition uses one AXI ID, so responses return in order and the tracker is a FIFO of
-``BURSTS`` entries, each held from AW issue until its response has passed the input register.
+``FLUSH_TIME`` counts from a line's first byte both for the close of the line and for the issue of its burst.
+With every ready input high and a free tracker entry, a burst that waits for the flush time is presented on
+``wr_awaddr`` ``FLUSH_TIME`` + 10 cycles after ``rx`` takes the beat that carries its first byte, and on
+``wrN_awaddr`` at the top one cycle later. One more cycle is added when that beat follows a one-beat packet, for
+each close event or formed burst queued ahead of it, and for each beat that extends its first line from
+``FLUSH_TIME`` on without filling it.
+
+Formed bursts wait in a queue of 32. The address of a burst is presented on ``wr_awaddr`` (``wr_awvalid``) no
+later than its first beat on ``wr_wdata`` (``wr_wvalid``), and its W beats can be taken before the AW handshake
+while ``wr_awready`` is low. At the top the spine's AW slice holds up to two addresses, so while ``wrN_awready``
+is low the W beats of the next burst can also come ahead of its address. The partition uses one AXI ID, so
+responses return in order and the tracker is a FIFO of ``BURSTS`` entries, each held from AW issue until its
+response has passed the input register.
 
 Staging
 -------
@@ -308,7 +317,7 @@ Counters
 The six counters of a partition and the two of the top are 32 bits wide, wrap, and are cleared by a reset of the
 clk domain. ``CNT_PKTS`` counts accepted packets, the two drop counters count dropped packets, ``CNT_TRUNC``
 counts truncated packets that are not dropped, ``CNT_WR_ERR`` counts write responses with an error and
-``CNT_CPL`` counts completions taken by the top. At the top, ``CNT_CQ_LINES`` counts completion lines written and
+``CNT_CPL`` counts completions taken by the top. At the top, ``CNT_CQ_LINES`` counts completion lines sent and
 ``CNT_CQ_ERR`` completion writes with an error response.
 
 Configuration commands
@@ -641,10 +650,11 @@ register and the run request update on the falling edge of ``tck``. The schedule
 the clk domain with two flops and starts every engine on its rising edge. The partitions' busy and done flags
 take one more register at the scheduler, for the same distance as the configuration responses.
 
-BIST is meant for an idle engine. While it runs, the partitions and the top hold ``rx_tready``, ``cfg_req_ready``,
-``cpl_ready`` and ``cfg_in_tready`` low and send nothing. BIST destroys the contents of the macros, so after
-every run each partition clears its contexts and the top clears its ring pointers as after a reset. A netlist
-simulation of each level runs BIST clean and with one faulty macro model.
+A run starts only on a drained engine, as *Interface* gives under Requests that meet. While the macros are
+tested, the partitions and the top hold ``rx_tready``, ``cfg_req_ready``, ``cpl_ready`` and ``cfg_in_tready``
+low and start no write or completion. BIST destroys the contents of the macros, so after every run each partition
+clears its contexts and the top clears its ring pointers as after a reset. A netlist simulation of each level runs
+BIST clean and with one faulty macro model.
 
 Protocol models
 ===============
@@ -1237,8 +1247,7 @@ Bounds outside the engine
 -------------------------
 
 The single-queue packed case above runs at one beat per cycle. Four other limits apply, each with a packet of L
-bytes taking ``B = max(ceil(L/32), 2)`` cycles at the input. The accepted rate, in beats per cycle, is at most the
-least of::
+bytes taking ``B = max(ceil(L/32), 2)`` cycles at the input. Each gives a rate in beats per cycle::
 
    write port    B / Wbeats
    tracker       B x BURSTS / (T x bursts)
@@ -1305,8 +1314,8 @@ least of::
 
 At stride 32 or 64 with ``hdr_len`` 14 the payload bursts are 8 lines long and the header adds one burst every 18
 packets, so the tracker allows 0.91 beats per cycle at 0.31 bursts per packet and the write port sets the bound.
-The bench's strided and alternating runs are checked against the bound from these formulas, with the bursts and
-lines that each run actually produced.
+The engine must reach the least of these rates with no margin, and the bench fails a strided or alternating run
+whose accepted rate is below the least rate formed from the W beats, bursts and completion lines that it produced.
 
 Port budgets
 ------------
