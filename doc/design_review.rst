@@ -305,7 +305,7 @@ target, and layout runs by their records in runs/. "Pending" marks a check that 
        on M2, M4 and M6 only. With a 23.76 um band the router left 15 to 33 shorts beside the M5 strap vias,
        and keeping more of M2 free pushed nets over the partition (setup -13.9 ps, 19 pins over the slew limit).
      - serious
-     - The south band is 28.08 um tall, and the strip is 1137.5 x 189.5 um (6.0:1).
+     - The south band is 28.08 um tall.
      - hds_top run 11 (routed in one call, flat func +5.5 ps)
    * - R-19
      - Static drop of the top. M8 and M9 straps of 1.6 um at 25 and 50 um pitch carried the four partitions'

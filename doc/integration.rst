@@ -3,12 +3,11 @@ Integration notes
 =================
 
 The engine is a strip placed east to west between the packet-processing cluster to the north and the host
-interface to the south. Its outline is set at placement. The routed top of the last layout run is 1,178.7 x
-167.4 um, and the current partition netlist makes each partition about 10 um wider. Each of the four ingress
-streams enters on the north edge over its own partition, the four write ports leave on the south edge under their
-partitions, and the completion port leaves on the south edge at the west end. Configuration, test access and scan
-ports are on the west edge, and ``clk`` and ``rst_n`` enter at the middle of the south edge. The ports and
-registers are listed in *Interface*.
+interface to the south. Its outline is set at placement and is given in the specification (section Strip
+outline). Each of the four ingress streams enters on the north edge over its own partition, the four write ports
+leave on the south edge under their partitions, and the completion port leaves on the south edge at the west end.
+Configuration, test access and scan ports are on the west edge, and ``clk`` and ``rst_n`` enter at the middle of
+the south edge. The ports and registers are listed in *Interface*.
 
 Clock and reset
 ===============
@@ -197,8 +196,9 @@ M9 are for power only. The block's target is a static IR drop of 3% per rail at 
      - 34
      - 126 mW
 
-The macro figures are the specification's allowances. The logic power comes from the workload simulation at
-sign-off and is not yet measured.
+The macro figures are the specification's allowances. The power of the line-rate workload at sign-off, from the
+final netlist with its parasitics, is 78.57 mW for each partition (hds_port run 9) and 370.6 mW for the top with
+its four partitions (hds_top run 15).
 
 Hand-off views
 ==============
