@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before any design work, by review
 who worked concrete cases through it. Rows DR-1 to DR-14 are the findings of that review. Rows SR-1 to SR-6 are
 the findings of a second review of the revised plan. Rows M-1 to M-3 are the counterexamples of the protocol
 models. Rows R-1 to R-5 are cases found while the RTL was written and run, each of which changed the plan, and
-rows R-6 to R-20 are faults that the bench runs, the netlist simulations and sign-off found, each fixed in the
+rows R-6 to R-23 are faults that the bench runs, the netlist simulations and sign-off found, each fixed in the
 RTL, the layout flow or the bench. Every fix is part of the specification. The last column names the bench run, model, simulation or layout run
 that covers the case. Bench runs are named as in the testbench (``+test=NAME``), netlist simulations by their make
 target, and layout runs by their records in runs/. "Pending" marks a check that has not run yet.
@@ -322,3 +322,29 @@ target, and layout runs by their records in runs/. "Pending" marks a check that 
      - minor
      - A register of the router's hold shuts the slice's input and ``cfg_in_tready``.
      - every bench run (no ready output within the clear)
+   * - R-21
+     - Top with 1,500-byte packets on one packed queue per port, write responses one cycle after the last W beat,
+       and the completion port stalled for 5,000 cycles. A stream's acknowledged line count ran more than 2,048
+       lines past the oldest record, which the 12-bit compare then read as unacknowledged for good, so 246
+       completions never left and the ports took no more traffic.
+     - serious
+     - The back keeps the last line of each stream's newest released completion and holds the input while a
+       stream has 1,024 or more lines beyond it.
+     - backpressure (long stall phase)
+   * - R-22
+     - Top with packets of 1 to 64 bytes on two packed queues per port and the completion port stalled in
+       rounds. With the payload record region full, a waiting record line had one candidate bank, which the
+       header line writes took in the cycles before the next record line was formed, and two records were
+       overwritten (the write master's assertion).
+     - serious
+     - Each record region is two rings, one per bank. A waiting record line goes ahead of the W reads and takes
+       any ring whose bank no line write takes, and the hold keeps one pair with room in both rings.
+     - backpressure (stall rounds of 4,000, 1,000 and 30 cycles, a stall with half the bursts in error)
+   * - R-23
+     - Capture-DR of ``MBIST_RESULT`` within two ``tck`` edges after an ``rst_n`` clear that follows a failing
+       run. The scheduler cleared done and the results in the same cycle while the TAP still held done, so the
+       capture read done 1 with the results cleared.
+     - serious
+     - The results are cleared only after the TAP's synchronized done has returned low to ``clk``, and
+       Capture-DR takes the results only after done on two ``tck`` edges in a row.
+     - bist (captures 8 to 88 ns after ``rst_n`` falls)
