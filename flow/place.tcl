@@ -6,10 +6,59 @@ proc elapsed {start} {
   format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]
 }
 
+# slices held beside their pins
+# A register slice between a set of pins and logic far inside follows that logic, and an input with a large
+# outside budget then crosses the whole distance before it fans out. The flops of each slice named in the
+# settings are held in a block beside the mean of its pins during global placement, so that the slice's logic
+# settles there too, and are released for legalization.
+set held_slices {}
+if {[info exists pin_slices]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set column_width [ord::microns_to_dbu $slice_column_width]
+  set x [expr {[$core xMin] + [ord::microns_to_dbu $slice_offset]}]
+  foreach {prefix pins} $pin_slices {
+    set pin_ys {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $pins [$bterm getName]]} {
+        lappend pin_ys [lindex [$bterm getFirstPinLocation] 2]
+      }
+    }
+    set flops {}
+    foreach inst [$block getInsts] {
+      if {[string match "$prefix.*" [$inst getName]]} {
+        lappend flops $inst
+      }
+    }
+    if {$pin_ys eq {} || $flops eq {}} {
+      error "place: slice $prefix or its pins $pins not found"
+    }
+    set mean_y [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys]}]
+    set bottom [expr {$mean_y - $slice_column_rows * $row_height / 2}]
+    set bottom [expr {max([$core yMin], min($bottom, [$core yMax] - $slice_column_rows * $row_height))}]
+    set bottom [expr {[$core yMin] + round(double($bottom - [$core yMin]) / $row_height) * $row_height}]
+    set index 0
+    foreach inst $flops {
+      set column [expr {$index / $slice_column_rows}]
+      set row [expr {$index % $slice_column_rows}]
+      $inst setLocation [expr {$x + $column * $column_width}] [expr {$bottom + $row * $row_height}]
+      $inst setPlacementStatus FIRM
+      lappend held_slices $inst
+      incr index
+    }
+    set x [expr {$x + ($column + 1) * $column_width}]
+    puts "place: $prefix holds [llength $flops] flops beside its pins"
+  }
+}
+
 # global placement
 set start [clock milliseconds]
 global_placement -timing_driven -density $place_density
 puts "place: global placement [elapsed $start] s"
+foreach inst $held_slices {
+  $inst setPlacementStatus PLACED
+}
 save_stage 4_global_place
 
 # scan chains by location

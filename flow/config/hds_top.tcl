@@ -37,6 +37,12 @@ set asynchronous_inputs {rst_n}
 
 # placement
 set place_density 0.55
+# The configuration slices sit between the west pins and the router under the partitions. Each ready input of
+# theirs has a 550 ps outside budget and enables all 65 data flops, so the slices are held at the pins.
+set pin_slices {u_cfg_in_slice cfg_in_* u_cfg_out_slice cfg_out_*}
+set slice_offset 1.0
+set slice_column_width 1.62
+set slice_column_rows 16
 
 # clock tree
 # Clock wires are estimated on M5, the middle of the clock's routing layers (M4 to M7).
