@@ -33,7 +33,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 read_sdc $::env(SDC)
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $results/${output}_drc.rpt -droute_end_iter $route_iterations \
