@@ -65,3 +65,12 @@ $(PORT_SDC_FILES) &: $(PORT_DIR)/sdc.inputs
 sdc-port: $(PORT_SDC_FILES)
 
 .PHONY: layout-port views-port sdc-port
+
+# picture of the routed partition
+$(PORT_DIR)/hds_port_10_final.png: $(PORT_DIR)/10_final.def
+	env $(call LAYOUT_ENV,hds_port) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(PORT_DIR)/picture.log 2>&1
+
+picture-port: $(PORT_DIR)/hds_port_10_final.png
+
+.PHONY: picture-port
