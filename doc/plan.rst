@@ -767,7 +767,7 @@ which take 10,135 um2, so the logic alone is 8,170 um2 and needs about 17,800 um
 The 176 x 130 um outline has about 22,900 um2, halos not counted. The floorplan therefore sets the width from the
 scan-swapped cell area at 46% with 10% left for placement growth, and the height from the macro row with a north
 band of 22 um and a south band of 26 um, which bring the strip of four partitions to about 6:1. The partition of
-hds_port run 9 is 231.12 x 150.66 um.
+hds_port run 10 is 235.76 x 150.66 um.
 
 .. list-table::
    :header-rows: 1
@@ -813,8 +813,8 @@ control logic. The first cut of the plan, with 170 x 118 um partitions and a 184
    width  = 4 x 170 + 3 x 8 + 184        = 888 um
 
 With 176 x 130 um partitions and a 180 um west end the strip becomes about 915 x 164 um, or 5.6:1. The
-synthesized partitions made it longer instead. The routed strip of hds_top run 15 is 1137.5 x 189.5 um, with 8 um
-channels, a 6 um north band and a 28.08 um south band. The south band is taller than planned because every
+synthesized partitions made it longer instead. The routed strip of hds_top run 16 is 1157.7 x 189.5 um (6.1:1),
+with 8 um channels, a 6 um north band and a 28.08 um south band. The south band is taller than planned because every
 completion and configuration lane runs west through it under partition 0, where 23.76 um left the router short of
 horizontal tracks (hds_top run 11). Its height keeps the partitions on the 4.32 um grid of the top's M5 straps.
 
