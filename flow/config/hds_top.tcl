@@ -64,7 +64,7 @@ set setup_margin 10
 set hold_margin 5
 # the routed rounds keep a few ps in hand for the sign-off timer's own extraction
 set eco_setup_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 12
 
 # global and detailed route
 set min_clock_routing_layer M4
