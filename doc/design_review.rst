@@ -339,7 +339,8 @@ target, and layout runs by their records in runs/. "Pending" marks a check that 
      - serious
      - Each record region is two rings, one per bank. A waiting record line goes ahead of the W reads and takes
        any ring whose bank no line write takes, and the hold keeps one pair with room in both rings.
-     - backpressure (stall rounds of 4,000, 1,000 and 30 cycles, a stall with half the bursts in error)
+     - backpressure (record rings filled under a stall, stall rounds of 4,000, 1,000 and 30 cycles, a stall with
+       half the bursts in error)
    * - R-23
      - Capture-DR of ``MBIST_RESULT`` within two ``tck`` edges after an ``rst_n`` clear that follows a failing
        run. The scheduler cleared done and the results in the same cycle while the TAP still held done, so the

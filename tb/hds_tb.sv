@@ -1892,9 +1892,32 @@ module hds_tb;
 
     set_ready(100);
     gap_percent = 0;
+    record_capacity();
     long_stall();
     toggled_stalls();
     finish();
+  endtask
+
+  // 64-byte packets on one packed queue per port while the completion port stalls: the records fill the
+  // record rings of both pairs before the hold stops the input
+  task automatic record_capacity();
+    int taken [PORTS];
+    for (int p = 0; p < PORTS; p++)
+      queue_setup(p, 2, 65536, 65536, 0, 65535);
+    hosts[COMPLETION].ready_percent = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      taken[p] = packets_started[p];
+      for (int i = 0; i < 1200; i++)
+        send(p, 2, 14, 64);
+    end
+    wait_cycles(4000);
+    for (int p = 0; p < PORTS; p++) begin
+      taken[p] = packets_started[p] - taken[p];
+      $display("record capacity port %0d: %0d packets taken with the completion port stalled", p, taken[p]);
+      send_queue[p].delete();
+    end
+    hosts[COMPLETION].ready_percent = 100;
+    drain();
   endtask
 
   // Long packets on one packed queue per port while the completion port stalls for 5,000 cycles. The write
