@@ -1001,7 +1001,8 @@ Requests that meet
    * - Header write and W read on one staging bank
      - The header write wins and the W read waits a cycle.
    * - A record line and the two staging pairs
-     - The pair is free. A location bit records which pair holds each record line.
+     - The pair and its bank are free. The location of each record line is recorded, and lines are read back in
+       order.
    * - Write responses and completions of a partition
      - A completion leaves only after every byte of its packet has a response. Completions leave in packet
        order. With ``cpl_ready`` high, a completion is presented on ``cpl_entry`` 2 cycles after the edge at

@@ -27,3 +27,8 @@ hds_top_12,4efb0a2,hds_top,final,8.2,0.0,7.2,0,0,153328,"M8 and M9 2.0 um at 10 
 hds_top_13,cafcb58,hds_top,final,7.7,0.0,8.0,0,0,153204,"cfg_in_tready held low through the clear; flat func +7.8, shift +48.0, hold +8.0; SLVT 12.1%"
 hds_top_14,2d3dbf1,hds_top,final,7.6,0.0,8.0,0,0,153204,"run 13 with decap cells ahead of the fillers: 0.36 M fill instances in place of 1.69 M, sign-off database 171 MB in place of 466 MB; flat func +8.0, shift +45.6, hold +8.0"
 hds_top_15,5576fd7,hds_top,final,10.0,0.0,6.0,0,0,153240,"each SRAM clock pin on a BUFx4 leaf of its own: 0 of 12,674 clock pins over 60 ps at TT (54 on run 14), worst 28.2 ps; flat func +10.8, shift +36.3, hold +6.0; whole sign-off run at 88ed805: SIGNOFF OPEN on size and ir only, setup +11.1, hold +5.9 at FF"
+hds_port_10,2e39657,hds_port,signoff,10.2,0.0,9.2,0,0,,"record rings per bank and the release hold, die 235.8 x 150.7; full sign-off with --record at 52318ab: PASS, 28 passed; func SS +87.1 ps, IR 0.32%, 79.1 mW, SLVT 2.1%"
+hds_top_16a,f6c5606,hds_top,final,-17.8,-1214.9,4.5,0,0,,"flow of run 15 on the wider partition: configuration slices under partition 0, flat func -23.8 ps at u_cfg_out_slice.out_data"
+hds_top_16b,77aba7c,hds_top,final,9.5,0.0,0.1,0,0,,"slices held beside the west pins in global placement; flat func +8.6, shift hold at FF -0.7 (cfg_in_tdata into the input slice)"
+hds_top_16c,52318ab,hds_top,final,8.0,0.0,4.0,0,0,,"routed rounds keep 5 ps of hold; flat hold +3.1; whole sign-off failed hold shift FF -1.65 ps on the same path, stopped after routing"
+hds_top_16,fac712b,hds_top,signoff,8.9,0.0,11.7,0,0,156544,"configuration slices held beside the west pins, routed rounds keep 12 ps of hold; strip 1157.7 x 189.5; flat func +7.6, shift +20.5, hold +9.6; whole sign-off: SIGNOFF OPEN on size and ir only, 373.2 mW, slew 27.4 ps"
