@@ -1825,7 +1825,11 @@ module hds_tb;
   endtask
 
   task automatic run_slow();
-    int hdr [PORTS] = '{1, 63, 1, 63};
+    // Phase 0 starts every header ring at offset 0. Phase 1 runs small header lengths from other ring offsets,
+    // which shift the header line writes against the record lines.
+    int hdr [2][PORTS] = '{'{1, 63, 1, 63}, '{1, 3, 7, 5}};
+    int offset [2][PORTS] = '{'{0, 0, 0, 0}, '{11, 15, 11, 31}};
+    int packets [2] = '{3000, 4000};
     bit [63:0] data;
     start();
     top_setup(4, 64);
@@ -1835,24 +1839,28 @@ module hds_tb;
       cfg_write(p, hds_ref::PORT_BASE, 64'($urandom_range(32'h7FFF, 1)));
       cfg_read(p, hds_ref::FLUSH_TIME, data);
       cfg_read(p, hds_ref::MAX_LEN, data);
-      queue_setup(p, 3 + p, 1 << 20, 1 << 20, 0, 65535);
     end
-    clear_measure();
-    measure_from = 500;
-    measure_until = 16;
-    measure_enable = 1;
-    for (int i = 0; i < 3000; i++)
+    for (int phase = 0; phase < 2; phase++) begin
       for (int p = 0; p < PORTS; p++)
-        send(p, 3 + p, hdr[p], 64);
-    drain();
-    measure_enable = 0;
-    for (int p = 0; p < PORTS; p++) begin
-      $display("slow port %0d, hdr_len %0d: %0d beats in %0d offered cycles, first stall at cycle %0d", p,
-               hdr[p], accepted[p], offered[p], first_stall[p]);
-      if (offered[p] < 4000)
-        model.fail($sformatf("slow port %0d measured over %0d cycles only", p, offered[p]));
-      else if (accepted[p] != offered[p])
-        model.fail($sformatf("slow port %0d at %0.4f beats per cycle", p, window_rate(p)));
+        queue_setup(p, 3 + 4 * phase + p, 1 << 20, 1 << 20, 0, 65535, offset[phase][p]);
+      clear_measure();
+      measure_from = 500;
+      measure_until = 16;
+      measure_enable = 1;
+      for (int i = 0; i < packets[phase]; i++)
+        for (int p = 0; p < PORTS; p++)
+          send(p, 3 + 4 * phase + p, hdr[phase][p], 64);
+      drain();
+      measure_enable = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        $display("slow port %0d, hdr_len %0d, ring offset %0d: %0d beats in %0d offered cycles, first stall at cycle %0d",
+                 p, hdr[phase][p], offset[phase][p], accepted[p], offered[p], first_stall[p]);
+        if (offered[p] < 4000)
+          model.fail($sformatf("slow port %0d measured over %0d cycles only", p, offered[p]));
+        else if (accepted[p] != offered[p])
+          model.fail($sformatf("slow port %0d, hdr_len %0d, ring offset %0d at %0.4f beats per cycle", p,
+                               hdr[phase][p], offset[phase][p], window_rate(p)));
+      end
     end
     finish();
   endtask

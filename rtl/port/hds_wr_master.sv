@@ -450,45 +450,53 @@ module hds_wr_master #(
   assign bypass_spill  = spill_valid && (location_count == '0) && !readback_valid && (out_count <= 4'(OUT_DEPTH - 2));
   assign record_write_wanted = spill_valid && !bypass_spill;
 
-  // Line writes own their banks. A waiting record line comes next, then the data reads, then the read-back.
-  // The record line may take either bank of either pair, because the next record line can be formed three
-  // cycles after it, and line writes take both banks of a pair only in the first cycle of a header and in at
-  // most two cycles in a row of payload.
+  // Line writes own their banks. The record lines of a pair alternate between its two rings: the next line
+  // prefers the ring that the pair's last line did not take, and lines are read back in the order they were
+  // written, so the two rings fill evenly. In the cycle after it is formed, a record line is patient while both
+  // header rings have room: it comes after the data reads and takes only the preferred ring of its pair.
+  // Otherwise it is urgent: it comes before the data reads and takes any ring with room in either pair, the
+  // preferred ring first. The next record line is formed three cycles after it at the earliest. Line writes
+  // take both banks of the header pair never in two cycles in a row, so a patient line is written in its
+  // second or third cycle. A line that is urgent at once has three cycles, and line writes take both banks of
+  // the payload pair in at most two cycles in a row.
+  logic       spill_fresh;
+  logic       patient;
+  logic       urgent;
   logic [1:0] hdr_record_banks;
   logic [1:0] pay_record_banks;
   logic       hdr_record_bank;
   logic       pay_record_bank;
-  logic       hdr_odd_emptier;
-  logic       pay_odd_emptier;
+  logic       hdr_next_odd;
+  logic       pay_next_odd;
   logic       pay_less_busy;
+  logic       urgent_to_hdr;
+  logic       urgent_to_pay;
   logic [1:0] hdr_after_record;
   logic [1:0] pay_after_record;
 
-  // The ring and pair choices are compared a cycle early to keep the counters off the macro address paths.
+  // The pair choice is compared a cycle early to keep the counters off the macro address paths.
   always_ff @(posedge clk) begin
-    hdr_odd_emptier <= (hdr_record_count_odd < hdr_record_count_even);
-    pay_odd_emptier <= (pay_record_count_odd < pay_record_count_even);
-    pay_less_busy   <= (pay_occupancy < hdr_occupancy);
+    pay_less_busy <= (pay_occupancy < hdr_occupancy);
   end
 
+  assign patient          = record_write_wanted && spill_fresh && (hdr_ring_room == 2'b11);
+  assign urgent           = record_write_wanted && !patient;
   assign hdr_free         = ~hdr_bank_busy;
   assign pay_free         = ~pay_bank_busy;
   assign hdr_record_banks = hdr_ring_room & hdr_free;
   assign pay_record_banks = pay_ring_room & pay_free;
-  assign hdr_record_bank  = hdr_record_banks[1] && (!hdr_record_banks[0] || hdr_odd_emptier);
-  assign pay_record_bank  = pay_record_banks[1] && (!pay_record_banks[0] || pay_odd_emptier);
+  assign hdr_record_bank  = hdr_record_banks[1] && (!hdr_record_banks[0] || hdr_next_odd);
+  assign pay_record_bank  = pay_record_banks[1] && (!pay_record_banks[0] || pay_next_odd);
 
   // Record lines go to the pair with fewer staged data lines, because a record line in a busy pair can wait
   // long for its read-back slot.
-  assign write_to_hdr = record_write_wanted && (hdr_record_banks != 2'b00) &&
-                        (!pay_less_busy || (pay_record_banks == 2'b00));
-  assign write_to_pay = record_write_wanted && (pay_record_banks != 2'b00) &&
-                        (pay_less_busy || (hdr_record_banks == 2'b00));
+  assign urgent_to_hdr = urgent && (hdr_record_banks != 2'b00) &&
+                         (!pay_less_busy || (pay_record_banks == 2'b00));
+  assign urgent_to_pay = urgent && (pay_record_banks != 2'b00) &&
+                         (pay_less_busy || (hdr_record_banks == 2'b00));
 
-  assign hdr_record_write = {write_to_hdr && hdr_record_bank, write_to_hdr && !hdr_record_bank};
-  assign pay_record_write = {write_to_pay && pay_record_bank, write_to_pay && !pay_record_bank};
-  assign hdr_after_record = hdr_free & ~hdr_record_write;
-  assign pay_after_record = pay_free & ~pay_record_write;
+  assign hdr_after_record = hdr_free & ~{urgent_to_hdr && hdr_record_bank, urgent_to_hdr && !hdr_record_bank};
+  assign pay_after_record = pay_free & ~{urgent_to_pay && pay_record_bank, urgent_to_pay && !pay_record_bank};
 
   assign wfifo_room   = (WFIFO_BITS+1)'(WFIFO_DEPTH) - wfifo_count - (WFIFO_BITS+1)'(read_pending[0]) -
                         (WFIFO_BITS+1)'(read_pending[1]);
@@ -520,6 +528,40 @@ module hds_wr_master #(
     pay_data_read_slot_odd  = (w_stream && first_slot[0]) ? first_slot : second_slot;
     hdr_after_read = hdr_after_record & ~hdr_data_read;
     pay_after_read = pay_after_record & ~pay_data_read;
+  end
+
+  // a patient record line, after the data reads
+  logic       patient_to_hdr;
+  logic       patient_to_pay;
+  logic       hdr_write_bank;
+  logic       pay_write_bank;
+  logic [1:0] hdr_after_write;
+  logic [1:0] pay_after_write;
+
+  assign patient_to_hdr   = patient && !pay_less_busy && hdr_after_read[hdr_next_odd];
+  assign patient_to_pay   = patient && pay_less_busy && pay_ring_room[pay_next_odd] &&
+                            pay_after_read[pay_next_odd];
+  assign write_to_hdr     = urgent_to_hdr || patient_to_hdr;
+  assign write_to_pay     = urgent_to_pay || patient_to_pay;
+  assign hdr_write_bank   = patient ? hdr_next_odd : hdr_record_bank;
+  assign pay_write_bank   = patient ? pay_next_odd : pay_record_bank;
+  assign hdr_record_write = {write_to_hdr && hdr_write_bank, write_to_hdr && !hdr_write_bank};
+  assign pay_record_write = {write_to_pay && pay_write_bank, write_to_pay && !pay_write_bank};
+  assign hdr_after_write  = hdr_after_read & ~hdr_record_write;
+  assign pay_after_write  = pay_after_read & ~pay_record_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hdr_next_odd <= 1'b0;
+      pay_next_odd <= 1'b0;
+    end else begin
+      if (write_to_hdr) begin
+        hdr_next_odd <= !hdr_write_bank;
+      end
+      if (write_to_pay) begin
+        pay_next_odd <= !pay_write_bank;
+      end
+    end
   end
 
   // read position in the burst queue
@@ -876,7 +918,7 @@ module hds_wr_master #(
                                                                                      : location_bits[location_head];
   assign readback_issue = (location_count != '0) &&
                           (out_count + (readback_valid ? 4'd2 : 4'd0) <= 4'(OUT_DEPTH - 2)) &&
-                          (location_entry[1] ? pay_after_read[location_entry[0]] : hdr_after_read[location_entry[0]]);
+                          (location_entry[1] ? pay_after_write[location_entry[0]] : hdr_after_write[location_entry[0]]);
   assign hdr_record_read = {readback_issue && !location_entry[1] && location_entry[0],
                             readback_issue && !location_entry[1] && !location_entry[0]};
   assign pay_record_read = {readback_issue && location_entry[1] && location_entry[0],
@@ -907,7 +949,7 @@ module hds_wr_master #(
   always_ff @(posedge clk) begin
     readback_pair <= location_entry[1];
     readback_bank <= location_entry[0];
-    location_write_entry <= {write_to_pay, write_to_pay ? pay_record_bank : hdr_record_bank};
+    location_write_entry <= {write_to_pay, write_to_pay ? pay_write_bank : hdr_write_bank};
     location_write_index <= location_tail;
     if (location_write) begin
       location_bits[location_write_index] <= location_write_entry;
@@ -926,9 +968,11 @@ module hds_wr_master #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_valid    <= 1'b0;
+      spill_fresh    <= 1'b0;
       assembly_valid <= 1'b0;
     end else begin
       spill_valid    <= form_line || (spill_valid && !spill_leaves);
+      spill_fresh    <= form_line;
       assembly_valid <= new_to_assembly || (assembly_valid && !direct_assembly && !form_line);
     end
   end
