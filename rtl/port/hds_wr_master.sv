@@ -455,10 +455,12 @@ module hds_wr_master #(
   // written, so the two rings fill evenly. In the cycle after it is formed, a record line is patient while both
   // header rings have room: it comes after the data reads and takes only the preferred ring of its pair.
   // Otherwise it is urgent: it comes before the data reads and takes any ring with room in either pair, the
-  // preferred ring first. The next record line is formed three cycles after it at the earliest. Line writes
-  // take both banks of the header pair never in two cycles in a row, so a patient line is written in its
-  // second or third cycle. A line that is urgent at once has three cycles, and line writes take both banks of
-  // the payload pair in at most two cycles in a row.
+  // preferred ring first. An urgent line in an open pair (both rings with RING_HOLD_LINES free) leaves the data
+  // reads their banks where a free bank is left over, in the other pair too while both pairs are open. The next
+  // record line is formed three cycles after it at the earliest. Line writes take both banks of the header pair
+  // never in two cycles in a row, so a patient line is written in its second or third cycle. A line that is
+  // urgent at once has three cycles, and line writes take both banks of the payload pair in at most two cycles
+  // in a row.
   logic       spill_fresh;
   logic       patient;
   logic       urgent;
@@ -485,24 +487,70 @@ module hds_wr_master #(
   assign pay_free         = ~pay_bank_busy;
   assign hdr_record_banks = hdr_ring_room & hdr_free;
   assign pay_record_banks = pay_ring_room & pay_free;
-  assign hdr_record_bank  = hdr_record_banks[1] && (!hdr_record_banks[0] || hdr_next_odd);
-  assign pay_record_bank  = pay_record_banks[1] && (!pay_record_banks[0] || pay_next_odd);
+
+  // banks that the data reads of this cycle would take, and the banks left to an urgent record line
+  logic       w_first_wanted;
+  logic       w_second_wanted;
+  logic [1:0] hdr_w_wanted;
+  logic [1:0] pay_w_wanted;
+  logic       hdr_pair_open;
+  logic       pay_pair_open;
+  logic [1:0] hdr_spare_banks;
+  logic [1:0] pay_spare_banks;
+  logic       cross_spare;
+  logic [1:0] hdr_urgent_banks;
+  logic [1:0] pay_urgent_banks;
+
+  assign w_first_wanted  = (burst_w != burst_aw) && (wfifo_room != '0) && !bist_busy;
+  assign w_second_wanted = w_first_wanted && second_valid && (wfifo_room >= (WFIFO_BITS+1)'(2));
+
+  always_comb begin
+    hdr_w_wanted = 2'b00;
+    pay_w_wanted = 2'b00;
+    if (w_first_wanted) begin
+      if (w_stream) begin
+        pay_w_wanted[first_slot[0]] = 1'b1;
+      end else begin
+        hdr_w_wanted[first_slot[0]] = 1'b1;
+      end
+    end
+    if (w_second_wanted) begin
+      if (second_stream) begin
+        pay_w_wanted[second_slot[0]] = 1'b1;
+      end else begin
+        hdr_w_wanted[second_slot[0]] = 1'b1;
+      end
+    end
+  end
+
+  // A pair is open while both its rings have RING_HOLD_LINES or more free lines.
+  assign hdr_pair_open    = (hdr_record_count_even <= 6'(HDR_RING_LINES - RING_HOLD_LINES)) &&
+                            (hdr_record_count_odd <= 6'(HDR_RING_LINES - RING_HOLD_LINES));
+  assign pay_pair_open    = (pay_record_count_even <= 8'(PAY_RING_LINES - RING_HOLD_LINES)) &&
+                            (pay_record_count_odd <= 8'(PAY_RING_LINES - RING_HOLD_LINES));
+  assign hdr_spare_banks  = hdr_pair_open ? (hdr_record_banks & ~hdr_w_wanted) : 2'b00;
+  assign pay_spare_banks  = pay_pair_open ? (pay_record_banks & ~pay_w_wanted) : 2'b00;
+  assign cross_spare      = hdr_pair_open && pay_pair_open && ((hdr_spare_banks | pay_spare_banks) != 2'b00);
+  assign hdr_urgent_banks = (cross_spare || (hdr_spare_banks != 2'b00)) ? hdr_spare_banks : hdr_record_banks;
+  assign pay_urgent_banks = (cross_spare || (pay_spare_banks != 2'b00)) ? pay_spare_banks : pay_record_banks;
+  assign hdr_record_bank  = hdr_urgent_banks[1] && (!hdr_urgent_banks[0] || hdr_next_odd);
+  assign pay_record_bank  = pay_urgent_banks[1] && (!pay_urgent_banks[0] || pay_next_odd);
 
   // Record lines go to the pair with fewer staged data lines, because a record line in a busy pair can wait
   // long for its read-back slot.
-  assign urgent_to_hdr = urgent && (hdr_record_banks != 2'b00) &&
-                         (!pay_less_busy || (pay_record_banks == 2'b00));
-  assign urgent_to_pay = urgent && (pay_record_banks != 2'b00) &&
-                         (pay_less_busy || (hdr_record_banks == 2'b00));
+  assign urgent_to_hdr = urgent && (hdr_urgent_banks != 2'b00) &&
+                         (!pay_less_busy || (pay_urgent_banks == 2'b00));
+  assign urgent_to_pay = urgent && (pay_urgent_banks != 2'b00) &&
+                         (pay_less_busy || (hdr_urgent_banks == 2'b00));
 
   assign hdr_after_record = hdr_free & ~{urgent_to_hdr && hdr_record_bank, urgent_to_hdr && !hdr_record_bank};
   assign pay_after_record = pay_free & ~{urgent_to_pay && pay_record_bank, urgent_to_pay && !pay_record_bank};
 
   assign wfifo_room   = (WFIFO_BITS+1)'(WFIFO_DEPTH) - wfifo_count - (WFIFO_BITS+1)'(read_pending[0]) -
                         (WFIFO_BITS+1)'(read_pending[1]);
-  assign grant_first  = (burst_w != burst_aw) && (wfifo_room != '0) && !bist_busy &&
+  assign grant_first  = w_first_wanted &&
                         (w_stream ? pay_after_record[first_slot[0]] : hdr_after_record[first_slot[0]]);
-  assign grant_second = grant_first && second_valid && (wfifo_room >= (WFIFO_BITS+1)'(2)) &&
+  assign grant_second = grant_first && w_second_wanted &&
                         (second_stream ? pay_after_record[second_slot[0]] : hdr_after_record[second_slot[0]]);
 
   always_comb begin
@@ -1085,18 +1133,12 @@ module hds_wr_master #(
   end
 
   // input hold
-  logic        hdr_pair_open;
-  logic        pay_pair_open;
   logic [11:0] hdr_unreleased;
   logic [11:0] pay_unreleased;
   logic        hold;
 
   assign hdr_occupancy  = hdr_alloc_seq - read_seq[0];
   assign pay_occupancy  = pay_alloc_seq - read_seq[1];
-  assign hdr_pair_open  = (hdr_record_count_even <= 6'(HDR_RING_LINES - RING_HOLD_LINES)) &&
-                          (hdr_record_count_odd <= 6'(HDR_RING_LINES - RING_HOLD_LINES));
-  assign pay_pair_open  = (pay_record_count_even <= 8'(PAY_RING_LINES - RING_HOLD_LINES)) &&
-                          (pay_record_count_odd <= 8'(PAY_RING_LINES - RING_HOLD_LINES));
   assign hdr_unreleased = hdr_alloc_seq - released[0];
   assign pay_unreleased = pay_alloc_seq - released[1];
   assign hold = (hdr_occupancy >= 12'(HDR_DATA_LINES - HDR_HOLD_LINES)) ||
