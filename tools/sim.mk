@@ -6,7 +6,7 @@ NETLIST_TOP ?= $(BUILD)/hds_top/scan.v
 SIM_DIR ?= $(BUILD)/sim
 
 .PHONY: scan-sim-port scan-sim-top bist-sim-port bist-sim-top bist-sim-port-clean bist-sim-port-faulty \
-	bist-sim-top-clean bist-sim-top-faulty xsim-port xsim-top
+	bist-sim-top-clean bist-sim-top-faulty xsim-port xsim-top record-table
 
 # cell models
 # The kit models the R flavour only, so the L and SL cells are simulated by copies under their own names.
@@ -80,5 +80,21 @@ xsim-port: $(SIM_DIR)/cells.v
 
 xsim-top: $(SIM_DIR)/cells.v
 	$(call simulate,reset/hds_top_reset_tb,$(TOP_NETLISTS),$(GOOD_MODELS),,$(SIM_DIR)/hds_top/reset.log)
+
+# back end figures of the plan's record tables: RTL simulation of a probe copy of the top bench
+# (scripts/record_probe.py), one run a line of its cases, on NUM_THREADS threads side by side
+RECORD_DIR ?= $(BUILD)/record
+BENCH_MODELS := tb/hds_ref.sv tb/hds_host.sv tb/hds_tap_driver.sv
+
+record-table:
+	@rm -rf $(RECORD_DIR)
+	@mkdir -p $(RECORD_DIR)
+	@python3 scripts/record_probe.py generate tb/hds_tb.sv $(RECORD_DIR)/hds_tb_probe.sv
+	@python3 scripts/record_probe.py cases | nl -nrz -w3 | \
+	  xargs -P $(NUM_THREADS) -L 1 sh -c 'mkdir -p $(RECORD_DIR)/run_$$0 && cd $(RECORD_DIR)/run_$$0 && \
+	    $(SIMULATOR) sim --threads 1 --build-threads 1 --top hds_tb --timescale 1ns/1ps \
+	    $(addprefix $(CURDIR)/,$(TOP_RTL) $(BENCH_MODELS) $(GOOD_MODELS)) $(abspath $(RECORD_DIR))/hds_tb_probe.sv \
+	    "$$@" +period_ns=1.0 > run.log 2>&1; grep -q "BENCH PASS" run.log || echo "record-table: run $$0 failed"'
+	@python3 scripts/record_probe.py table $(RECORD_DIR)/run_*/run.log | tee $(RECORD_DIR)/table.txt
 
 .DEFAULT_GOAL := $(sim_default_goal)
