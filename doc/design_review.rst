@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before any design work, by review
 who worked concrete cases through it. Rows DR-1 to DR-14 are the findings of that review. Rows SR-1 to SR-6 are
 the findings of a second review of the revised plan. Rows M-1 to M-3 are the counterexamples of the protocol
 models. Rows R-1 to R-5 are cases found while the RTL was written and run, each of which changed the plan, and
-rows R-6 to R-23 are faults that the bench runs, the netlist simulations and sign-off found, each fixed in the
+rows R-6 to R-24 are faults that the bench runs, the netlist simulations and sign-off found, each fixed in the
 RTL, the layout flow or the bench. Every fix is part of the specification. The last column names the bench run, model, simulation or layout run
 that covers the case. Bench runs are named as in the testbench (``+test=NAME``), netlist simulations by their make
 target, and layout runs by their records in runs/. "Pending" marks a check that has not run yet.
@@ -337,8 +337,9 @@ target, and layout runs by their records in runs/. "Pending" marks a check that 
        header line writes took in the cycles before the next record line was formed, and two records were
        overwritten (the write master's assertion).
      - serious
-     - Each record region is two rings, one per bank. A waiting record line goes ahead of the W reads and takes
-       any ring whose bank no line write takes, and the hold keeps one pair with room in both rings.
+     - Each record region is two rings, one per bank. A waiting record line is written within three cycles into a
+       ring whose bank no line write takes (order and ring choice as in R-24), and the hold keeps one pair with
+       room in both rings.
      - backpressure (record rings filled under a stall, stall rounds of 4,000, 1,000 and 30 cycles, a stall with
        half the bursts in error)
    * - R-23
@@ -349,3 +350,14 @@ target, and layout runs by their records in runs/. "Pending" marks a check that 
      - The results are cleared only after the TAP's synchronized done has returned low to ``clk``, and
        Capture-DR takes the results only after done on two ``tck`` edges in a row.
      - bist (captures 8 to 88 ns after ``rst_n`` falls)
+   * - R-24
+     - Back-to-back 64-byte packets on one queue at ``hdr_len`` 1, 3 or 5 from odd ring offsets (and offset 2 at
+       ``hdr_len`` 3) ran at 0.73 to 0.99 beats per cycle. The header line writes kept one header bank busy, the
+       record lines went to the other ring, one 42-line header ring filled, and record lines went to the payload
+       pair, where each took a bank from a W read.
+     - serious
+     - A pair's record lines alternate between its rings. In its first cycle a record line comes after the W
+       reads and takes only the preferred ring; later it comes before them, and in an open pair it leaves the W
+       reads their banks where another free bank is left.
+     - slow (second phase, ``hdr_len`` 1, 3, 7 and 5 from ring offsets 11, 15, 11 and 31), stress,
+       ``make record-table``

@@ -1001,8 +1001,9 @@ Requests that meet
    * - Header write and W read on one staging bank
      - The header write wins and the W read waits a cycle.
    * - A record line and the two staging pairs
-     - The pair and its bank are free. The location of each record line is recorded, and lines are read back in
-       order.
+     - Line writes win. In the cycle after it is formed a record line comes after the W reads, and later before
+       them, and while one pair has room in both rings it is written within three cycles. The location of each
+       record line is recorded, and lines are read back in order.
    * - Write responses and completions of a partition
      - A completion leaves only after every byte of its packet has a response. Completions leave in packet
        order. With ``cpl_ready`` high, a completion is presented on ``cpl_entry`` 2 cycles after the edge at

@@ -260,8 +260,8 @@ same-queue follower to complete it. If no follower completes it in that time, it
 as a whole word and rewritten when a later packet of the same queue completes it. The burst former never sends a
 line that is still open.
 
-Line writes of both rotators always win their bank. A waiting record line (see Completions) comes next, then the
-W reads, then the record read-backs. The W reads fill a read-ahead queue of 6 lines with up to
+Line writes of both rotators always win their bank. An urgent record line (see Completions) comes next, then the
+W reads, then a patient record line, then the record read-backs. The W reads fill a read-ahead queue of 6 lines with up to
 two reads a cycle, one in each bank. A single read per cycle could not make up a cycle lost to a write when W runs
 at exactly one beat per cycle, and two can. An entry of the queue holds the line, its first lane and three flags
 (first line of its burst, partial, last line of its burst), and the strobes are formed at the W output register.
@@ -282,16 +282,31 @@ line):
 
 * While both record regions are empty and the FIFO has room, a record goes straight into the FIFO.
 * Otherwise records are paired into a 256-bit record line. Each record region is two rings, one in each bank
-  (42 lines each in the header pair, 128 in the payload pair). A record line goes to the pair holding fewer staged
-  data lines, into a ring with room whose bank no line write takes in that cycle, the emptier ring when both
-  banks qualify. It goes to the other pair when the preferred pair has no such ring. The line counts and ring
-  fills are compared a cycle early and registered, so a choice can be one cycle old.
-* A waiting record line goes ahead of the W reads in every cycle. Two record lines are formed at least 3 cycles
-  apart, because two records come in consecutive cycles only as the last beat of a longer packet followed by a
-  one-beat packet, and the front leaves the cycle after a one-beat packet empty. Line writes take both banks of a
-  pair only when a stream closes an open line in the cycle that it completes another. The header stream does so
-  only at a packet's first beat, never in two cycles in a row, and the payload stream in at most two cycles in a
-  row. While one pair has room in both rings, a waiting line is therefore written before the next one is formed.
+  (42 lines each in the header pair, 128 in the payload pair). Each pair notes the ring that its last record line
+  took, and its next record line prefers the other ring. Lines are read back in the order they were written, so
+  while a pair's lines alternate, its two rings differ by at most one line and the whole record region is usable.
+* In the cycle after it is formed, a record line is patient while both header rings have room. It goes after the W
+  reads, and only to the preferred ring of the pair holding fewer staged data lines, if that ring has room and no
+  line write or W read takes its bank. Otherwise, and in every later cycle, it is urgent. It goes ahead of the W
+  reads to the pair holding fewer staged data lines, into a ring with room whose bank no line write takes, the
+  preferred ring when both banks qualify. It goes to the other pair when the preferred pair has no such ring. A
+  pair is open while both its rings have 10 or more free lines. In an open pair an urgent line leaves the W reads
+  of the cycle their banks if a free bank with room is left over, and while both pairs are open it may go to the
+  other pair for one. The line counts are compared a cycle early and registered, so the pair choice can be one
+  cycle old.
+* Two record lines are formed at least 3 cycles apart, because two records come in consecutive cycles only as the
+  last beat of a longer packet followed by a one-beat packet, and the front leaves the cycle after a one-beat
+  packet empty. Line writes take both banks of a pair only when a stream closes an open line in the cycle that it
+  completes another. The header stream does so only at a packet's first beat, never in two cycles in a row, and
+  the payload stream in at most two cycles in a row. A patient line finds both header rings with room, only its
+  own write fills a ring, and one of its next two cycles leaves a header bank free, so it is written by its third
+  cycle. A line that is urgent from its first cycle has three cycles, in which a pair with room in both rings has
+  a free bank at least once. While one pair has room in both rings, a waiting line is therefore written before
+  the next one is formed.
+* A record line therefore takes a bank from a W read only when it is urgent and no other bank is free. A pair that
+  is not open keeps strict alternation, because at small header lengths up to 83 of the 84 header record lines
+  are in use (Flush time and record regions), and a header ring that filled first would send record lines to the
+  payload pair, where the W reads keep both banks busy.
 * A location FIFO of 340 entries (84 plus 256 record lines) notes the pair and bank of each record line. Lines are
   read back in order into the FIFO. A location is stored one cycle after its record line is written, and a
   read-back in that cycle takes it from the holding register.
@@ -1032,8 +1047,11 @@ about 7 more header lines close. The hold must cover the beats that still arrive
 and 2 inside the rotator that the occupancy does not count yet. Each of them opens at most one line, and one more
 at a packet start that breaks a line, so 20 lines are kept free::
 
-   header region   = peak 19 (hdr_len 54) + 20 = 39 lines, of 44
-   payload region  = peak 19 (hdr_len 14) + 20 = 39 lines, of 256
+   header region   = peak 17 (hdr_len 54) + 20 = 37 lines, of 44
+   payload region  = peak 21 (hdr_len 5) + 20 = 41 lines, of 256
+
+The peaks are those of the single-queue runs under Flush time and record regions. The interleaved stress run
+peaked at 15 header and 15 payload data lines in each partition (simulator run of the bench at commit c16b381).
 
 The back raises its registered hold while any of these conditions is true.
 
@@ -1058,9 +1076,9 @@ The back raises its registered hold while any of these conditions is true.
    * - BIST or reset
      - always
 
-A record line goes to a pair only while that pair keeps room in both rings. The 10 beats behind the hold and the
-record and spill lines already formed make at most 8 more record lines, so with 10 free lines in both rings of
-one pair when the hold rises, that pair keeps room in both rings until the input stops.
+A pair is open while both its rings have 10 or more free lines, and the hold rises when neither pair is open. The
+10 beats behind the hold and the record and spill lines already formed make at most 8 more record lines, so a pair
+that is open when the hold rises keeps room in both rings until the input stops.
 
 Line sequence numbers compare correctly while every line in use lies within 2,048 lines of the newest released
 one. The hold at 1,024 leaves room for the 20 lines behind it, and it never stops an open packet, whose at most
@@ -1127,17 +1145,17 @@ wait in full. With a packet every 2 cycles and 8 records in the register FIFO::
    * - ``hdr_len`` 0 or 64 (fast streams)
      - about 285
      - about 143
-     - 67 measured
-     - header or payload
+     - 66 or 67 measured
+     - header (0) or payload (64)
    * - ``hdr_len`` 14
      - about 300
      - about 150
-     - 76 measured
-     - header (84)
+     - 77 measured
+     - header (84), a few in payload
    * - ``hdr_len`` 54
      - about 320
      - about 160
-     - 80 measured
+     - 81 measured
      - payload (256)
    * - ``hdr_len`` 63, ``FLUSH_TIME`` 128
      - about 408
@@ -1149,26 +1167,32 @@ wait in full. With a packet every 2 cycles and 8 records in the register FIFO::
      - about 204
      - 97 needed
      - header (84), does not fit
-   * - ``hdr_len`` 1, ``FLUSH_TIME`` 64
+   * - ``hdr_len`` 1, 3, 5 or 7, ``FLUSH_TIME`` 64
      - about 344
      - about 172
-     - 81 measured
+     - 82 to 83 measured
      - header (84)
 
 At ``hdr_len`` 1 the payload pair is 98% busy, so every record line must stay in the header pair, whose 128 lines
-also hold the 39 data lines that ``hdr_len`` 54 needs. At a ``FLUSH_TIME`` of 128 the record lines of ``hdr_len``
-1 overflow into the payload pair, wait there for read-back slots, and the record path collapses. The reset value
-of ``FLUSH_TIME`` is therefore 64. A larger ``FLUSH_TIME``, a slower host or a sustained one-byte stream beside a
-full one fills the header's record region sooner, and the back then holds the input.
+also hold the 39 data lines that ``hdr_len`` 54 needs. The same holds up to ``hdr_len`` 7, where a header line
+still waits for the flush time. The 84 header record lines are used in full only because each pair's record
+lines alternate between its two rings of 42 (Completions). At a ``FLUSH_TIME`` of 128 the record lines of
+``hdr_len`` 1 overflow into the payload pair, wait there for read-back slots, and the record path collapses. The
+reset value of ``FLUSH_TIME`` is therefore 64. A larger ``FLUSH_TIME``, a slower host or a sustained one-byte stream
+beside a full one fills the header's record region sooner, and the back then holds the input.
 
-The figures marked measured come from RTL simulation of the back end alone (rotators, both staging pairs and the
-write master, with behavioural SRAM models). Each run sent back-to-back 64-byte packets on one queue, packed, with
-responses 256 cycles after the last W beat and the ready inputs always high, and measured 20,000 cycles after
-4,000 cycles of warm-up, with ``BURSTS`` at 40.
+The figures marked measured, and the table below, come from ``make record-table`` at the RTL of commit c16b381:
+RTL simulation of the top with a copy of the bench that counts inside each partition's write master
+(``scripts/record_probe.py``). Each run loads all four partitions alike, with back-to-back 64-byte packets on one
+queue, packed, each partition from its own ring offset, responses 256 cycles after the last W beat and the ready
+inputs always high, with ``BURSTS`` at 40. Each partition sends 12,000 packets and is measured after its first
+2,000, about 20,000 cycles after 4,000 of warm-up. Eight runs cover ring offsets 0 to 31, and each row gives the
+least rate and the largest counts over its 32 partitions. Record lines count both regions; the last column counts
+the record lines written to the payload pair in the measured window of one partition, the largest over the 32.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 14 14 14 14 10 10
+   :widths: 9 11 11 9 10 10 10 10 10 10
 
    * - ``hdr_len``
      - ``FLUSH_TIME``
@@ -1177,55 +1201,59 @@ responses 256 cycles after the last W beat and the ready inputs always high, and
      - Header data peak
      - Payload data peak
      - Record lines peak
+     - Header record lines peak
      - Tracker peak
+     - Record lines to payload
    * - 0
      - 128
      - 1.0000
      - 0
      - 0
-     - 13
-     - 67
+     - 12
+     - 66
+     - 66
      - 34
+     - 0
    * - 1
      - 128
-     - 0.8011
-     - 3,978
+     - 0.7611
+     - 6,270
      - 4
-     - 80
-     - 337
+     - 83
+     - 261
+     - 84
      - 40
-   * - 1
-     - 64
-     - 1.0000
-     - 0
-     -
-     -
-     - 81
-     - 39
+     - 3,312
    * - 14
      - 128
      - 1.0000
      - 0
      - 11
      - 19
-     - 76
-     - 35
+     - 77
+     - 77
+     - 36
+     - 156
    * - 54
      - 128
      - 1.0000
      - 0
-     - 19
+     - 17
      - 10
-     - 80
+     - 81
+     - 3
      - 35
+     - 4,993
    * - 63
      - 128
      - 1.0000
      - 0
-     - 15
+     - 13
      - 3
      - 97
+     - 0
      - 37
+     - 4,993
    * - 64
      - 128
      - 1.0000
@@ -1233,14 +1261,125 @@ responses 256 cycles after the last W beat and the ready inputs always high, and
      - 13
      - 0
      - 67
+     - 0
      - 34
+     - 4,993
+   * - 0
+     - 64
+     - 1.0000
+     - 0
+     - 0
+     - 12
+     - 66
+     - 66
+     - 34
+     - 0
+   * - 1
+     - 64
+     - 1.0000
+     - 0
+     - 2
+     - 15
+     - 82
+     - 82
+     - 39
+     - 0
+   * - 3
+     - 64
+     - 1.0000
+     - 0
+     - 4
+     - 15
+     - 82
+     - 82
+     - 38
+     - 0
+   * - 5
+     - 64
+     - 1.0000
+     - 0
+     - 7
+     - 21
+     - 83
+     - 83
+     - 38
+     - 0
+   * - 7
+     - 64
+     - 1.0000
+     - 0
+     - 9
+     - 19
+     - 83
+     - 83
+     - 39
+     - 0
+   * - 14
+     - 64
+     - 1.0000
+     - 0
+     - 11
+     - 19
+     - 77
+     - 77
+     - 36
+     - 156
+   * - 32
+     - 64
+     - 1.0000
+     - 0
+     - 11
+     - 12
+     - 71
+     - 36
+     - 35
+     - 2,496
+   * - 54
+     - 64
+     - 1.0000
+     - 0
+     - 17
+     - 10
+     - 81
+     - 3
+     - 35
+     - 4,993
+   * - 63
+     - 64
+     - 1.0000
+     - 0
+     - 13
+     - 2
+     - 82
+     - 0
+     - 39
+     - 4,993
+   * - 64
+     - 64
+     - 1.0000
+     - 0
+     - 13
+     - 0
+     - 67
+     - 0
+     - 34
+     - 4,993
+   * - 128
+     - 64
+     - 1.0000
+     - 0
+     - 13
+     - 0
+     - 67
+     - 0
+     - 34
+     - 4,993
 
-At a ``FLUSH_TIME`` of 64 every stress value of ``hdr_len`` (0, 1, 14, 32, 54, 63, 64 and 128) held one beat per
-cycle without hold. The peaks of the other cases at 64 were not recorded. These back end figures predate the close
-queue and read-ahead changes, after which only the rate was measured again (Results). The project's stress run
-interleaves its ``hdr_len`` values (0, 1, 14, 54, 63 and 64) packet by packet at a ``FLUSH_TIME`` of 128, so it
-spreads records over both pairs. The slow run holds ``hdr_len`` 1 or 63 on each port for the whole run at the
-reset value of ``FLUSH_TIME``.
+At a ``FLUSH_TIME`` of 64 every stress value of ``hdr_len`` (0, 1, 14, 32, 54, 63, 64 and 128), and ``hdr_len`` 3,
+5 and 7, held one beat per cycle without hold from every ring offset. The project's stress run interleaves its
+``hdr_len`` values (0, 1, 14, 54, 63 and 64) packet by packet at a ``FLUSH_TIME`` of 128, so it spreads records over
+both pairs. The slow run holds ``hdr_len`` 1 or 63 on each port for the whole run at the reset value of
+``FLUSH_TIME``, and then ``hdr_len`` 1, 3, 7 and 5 from ring offsets 11, 15, 11 and 31.
 
 Bounds outside the engine
 -------------------------
@@ -1430,7 +1569,8 @@ changes.
      - 1
      - 0.9915
      - met
-   * - slow, sustained ``hdr_len`` 1 and 63 at ``FLUSH_TIME`` 64
+   * - slow, ``hdr_len`` 1 and 63 from ring offset 0, then 1, 3, 7 and 5 from offsets 11, 15, 11 and 31, at
+       ``FLUSH_TIME`` 64
      - 1.0000
      - 1
      -
@@ -1491,10 +1631,8 @@ pair and the registered pair preference. A simulation of the back end alone, alt
 
 Not measured. The stress run has no page wrap, and no run measured the input rate across one. Page wraps are
 covered functionally by the wrap and random runs. The hold margins (20 data lines) and the header data region
-(44 lines) are unchanged, and the peak of header data lines with the 6-line read-ahead was not recorded. The
-back end figures under Flush time and record regions were measured before the changes, and after them only the
-rate was checked again (one beat per cycle without hold at ``hdr_len`` 0, 1, 14, 54, 63 and 64 with
-``FLUSH_TIME`` 64).
+(44 lines) are unchanged. The figures under Flush time and record regions were measured again at the RTL of
+commit c16b381.
 
 Synthesis
 ---------
