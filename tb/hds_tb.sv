@@ -1907,7 +1907,9 @@ module hds_tb;
   endtask
 
   // 64-byte packets on one packed queue per port while the completion port stalls: the records fill the
-  // record rings of both pairs before the hold stops the input
+  // record rings of both pairs before the hold stops the input. The hold rises only once neither pair has 10
+  // free lines in both rings, and a pair's record lines alternate between its rings, so the rings then hold at
+  // least 33 + 32 header and 119 + 118 payload lines, 604 records.
   task automatic record_capacity();
     int taken [PORTS];
     for (int p = 0; p < PORTS; p++)
@@ -1922,6 +1924,9 @@ module hds_tb;
     for (int p = 0; p < PORTS; p++) begin
       taken[p] = packets_started[p] - taken[p];
       $display("record capacity port %0d: %0d packets taken with the completion port stalled", p, taken[p]);
+      if (taken[p] < 604)
+        model.fail($sformatf("port %0d took %0d packets with the completion port stalled, not 604 or more", p,
+                             taken[p]));
       send_queue[p].delete();
     end
     hosts[COMPLETION].ready_percent = 100;
