@@ -34,6 +34,11 @@ repair_design
 read_sdc $::env(SDC)
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+# The hold buffers take setup slack on paths that have both, such as the inputs into the configuration slice.
+# A last setup round only sizes and swaps cells, so that no hold buffer is removed, and keeps the wider margin
+# that flat timing needs on the input ports.
+repair_timing -setup -setup_margin $eco_final_setup_margin -skip_buffer_removal -skip_buffering \
+  -skip_gate_cloning
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $results/${output}_drc.rpt -droute_end_iter $route_iterations \

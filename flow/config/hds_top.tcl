@@ -65,6 +65,9 @@ set hold_margin 5
 # the routed rounds keep a few ps in hand for the sign-off timer's own extraction
 set eco_setup_margin 10
 set eco_hold_margin 12
+# Flat timing reads the input ports' budgets from the partitions' own clock arrivals, and then reads the
+# paths into the configuration slice up to 10 ps below the routed rounds.
+set eco_final_setup_margin 20
 
 # global and detailed route
 set min_clock_routing_layer M4
