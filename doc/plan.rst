@@ -1550,8 +1550,8 @@ Results
 Bench
 -----
 
-The self-checking testbench ran its twelve runs on the current RTL (``signoff run signoff/hds_top.toml --only
-bench``) and every run passed. The host model answers 256 cycles after the last W beat. The column "before" gives
+The self-checking testbench ran its twelve runs on the RTL of commit c16b381 in the sign-off runs of ``build/r18``
+(the bench check of ``signoff run signoff/hds_top.toml``) and every run passed. The host model answers 256 cycles after the last W beat. The column "before" gives
 the same runs on the RTL before the close queue, read-ahead, partial-line, record placement and completion bus
 changes.
 
@@ -1592,7 +1592,7 @@ changes.
      - met
    * - alternating, ports 0 to 2 (``hdr_len`` 14)
      - 0.124
-     - 0.124 (0.123 on port 2)
+     - 0.123
      - 0.142
      - at the bound
    * - alternating, port 3 (``hdr_len`` 0)
@@ -1606,7 +1606,7 @@ changes.
      -
      - met
    * - models: separate errored ranges behind a waiting completion
-     - 7 per stream, 19 widened reports
+     - 7 per stream (simulator run with the count printed), 31 widened reports
      - more than 4
      -
      - met

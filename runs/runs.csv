@@ -32,3 +32,7 @@ hds_top_16a,f6c5606,hds_top,final,-17.8,-1214.9,4.5,0,0,,"flow of run 15 on the 
 hds_top_16b,77aba7c,hds_top,final,9.5,0.0,0.1,0,0,,"slices held beside the west pins in global placement; flat func +8.6, shift hold at FF -0.7 (cfg_in_tdata into the input slice)"
 hds_top_16c,52318ab,hds_top,final,8.0,0.0,4.0,0,0,,"routed rounds keep 5 ps of hold; flat hold +3.1; whole sign-off failed hold shift FF -1.65 ps on the same path, stopped after routing"
 hds_top_16,fac712b,hds_top,signoff,8.9,0.0,11.7,0,0,156544,"configuration slices held beside the west pins, routed rounds keep 12 ps of hold; strip 1157.7 x 189.5; flat func +7.6, shift +20.5, hold +9.6; whole sign-off: SIGNOFF OPEN on size and ir only, 373.2 mW, slew 27.4 ps"
+hds_port_11,c16b381,hds_port,signoff,10.0,0.0,8.9,0,0,,"record lines alternate between a pair's rings, patient first cycle, wanted-bank rule in open pairs; die 236.0 x 150.7; full sign-off with --record at 515d834: PASS, 28 passed; func SS +35.3 ps, IR 0.28%, 79.2 mW, SLVT 2.8%"
+hds_top_17a,c16b381,hds_top,final,5.9,0.0,14.5,0,0,,"top against hds_port run 11 with the flow of run 16; flat func/capture/mbist SS -0.97 ps (cfg_in_tdata[51] into the input slice, 7 hold buffers), shift +21.1, hold FF +9.0"
+hds_top_17b,c16b381,hds_top,final,8.6,0.0,,0,0,,"routed rounds end with a sizing-only setup round at 10 ps; flat func SS -0.61 ps on the same path"
+hds_top_17,a3775d1,hds_top,signoff,16.3,0.0,14.3,0,0,,"routed rounds end with a sizing-only setup round at 20 ps; strip 1157.9 x 189.5; flat func +5.6, shift +30.8, hold +9.0; whole sign-off at 5b34deb: SIGNOFF OPEN on size and ir only, 373.7 mW, slew 28.9 ps"

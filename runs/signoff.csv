@@ -14,17 +14,17 @@ hds_port,synth_cells,63696
 hds_port,timed_endpoints,125554
 hds_port,wire_length_um,677480
 hds_top,bench_beats_per_cycle,1
-hds_top,cell_area_um2,9638.84
-hds_top,core_area_um2,213620
-hds_top,die_area_um2,219421
+hds_top,cell_area_um2,9501.42
+hds_top,core_area_um2,213660
+hds_top,die_area_um2,219462
 hds_top,excepted_endpoints,3396
 hds_top,exceptions,33
-hds_top,hold_slack_ns,0.011739
+hds_top,hold_slack_ns,0.014325
 hds_top,max_delays_ns,11
 hds_top,multicycles,19
 hds_top,period_ns,1
-hds_top,power_mw,373.222
-hds_top,setup_slack_ns,0.008905
-hds_top,synth_cells,45701
+hds_top,power_mw,373.651
+hds_top,setup_slack_ns,0.016337
+hds_top,synth_cells,45818
 hds_top,timed_endpoints,117238
-hds_top,wire_length_um,1.0769e+06
+hds_top,wire_length_um,1.06849e+06
