@@ -452,16 +452,18 @@ module hds_wr_master #(
 
   // Line writes own their banks. The record lines of a pair alternate between its two rings: the next line
   // prefers the ring that the pair's last line did not take, and lines are read back in the order they were
-  // written, so the two rings fill evenly. In the cycle after it is formed, a record line is patient while both
-  // header rings have room: it comes after the data reads and takes only the preferred ring of its pair.
-  // Otherwise it is urgent: it comes before the data reads and takes any ring with room in either pair, the
-  // preferred ring first. An urgent line in an open pair (both rings with RING_HOLD_LINES free) leaves the data
-  // reads their banks where a free bank is left over, in the other pair too while both pairs are open. The next
-  // record line is formed three cycles after it at the earliest. Line writes take both banks of the header pair
-  // never in two cycles in a row, so a patient line is written in its second or third cycle. A line that is
-  // urgent at once has three cycles, and line writes take both banks of the payload pair in at most two cycles
-  // in a row.
-  logic       spill_fresh;
+  // written, so the two rings fill evenly. A waiting record line is patient while, were it not written in this
+  // cycle, three or more cycles would still come before the next line can be formed, or two while both header
+  // rings have room (three_left, two_left: from the assembly register and the records one and two cycles
+  // ahead). A patient line comes after the data reads and takes only the preferred ring of its pair, if that
+  // ring has room. Otherwise the line is urgent: it comes before the data reads and takes any ring with room in
+  // either pair, the preferred ring first. An urgent line in an open pair (both rings with RING_HOLD_LINES
+  // free) leaves the data reads their banks where a free bank is left over, in the other pair too while both
+  // pairs are open. Line writes take both banks of the header pair never in two cycles in a row, and both banks
+  // of the payload pair in at most two cycles in a row, so the urgent cycles left find a free bank with room and
+  // the line is written before the next one is formed (formal/record.m).
+  logic       three_left;
+  logic       two_left;
   logic       patient;
   logic       urgent;
   logic [1:0] hdr_record_banks;
@@ -475,13 +477,14 @@ module hds_wr_master #(
   logic       urgent_to_pay;
   logic [1:0] hdr_after_record;
   logic [1:0] pay_after_record;
+  logic [1:0] pay_after_readback;
 
   // The pair choice is compared a cycle early to keep the counters off the macro address paths.
   always_ff @(posedge clk) begin
     pay_less_busy <= (pay_occupancy < hdr_occupancy);
   end
 
-  assign patient          = record_write_wanted && spill_fresh && (hdr_ring_room == 2'b11);
+  assign patient          = record_write_wanted && (three_left || (two_left && (hdr_ring_room == 2'b11)));
   assign urgent           = record_write_wanted && !patient;
   assign hdr_free         = ~hdr_bank_busy;
   assign pay_free         = ~pay_bank_busy;
@@ -549,9 +552,9 @@ module hds_wr_master #(
   assign wfifo_room   = (WFIFO_BITS+1)'(WFIFO_DEPTH) - wfifo_count - (WFIFO_BITS+1)'(read_pending[0]) -
                         (WFIFO_BITS+1)'(read_pending[1]);
   assign grant_first  = w_first_wanted &&
-                        (w_stream ? pay_after_record[first_slot[0]] : hdr_after_record[first_slot[0]]);
+                        (w_stream ? pay_after_readback[first_slot[0]] : hdr_after_record[first_slot[0]]);
   assign grant_second = grant_first && w_second_wanted &&
-                        (second_stream ? pay_after_record[second_slot[0]] : hdr_after_record[second_slot[0]]);
+                        (second_stream ? pay_after_readback[second_slot[0]] : hdr_after_record[second_slot[0]]);
 
   always_comb begin
     hdr_data_read = 2'b00;
@@ -575,7 +578,7 @@ module hds_wr_master #(
     pay_data_read_slot_even = (w_stream && !first_slot[0]) ? first_slot : second_slot;
     pay_data_read_slot_odd  = (w_stream && first_slot[0]) ? first_slot : second_slot;
     hdr_after_read = hdr_after_record & ~hdr_data_read;
-    pay_after_read = pay_after_record & ~pay_data_read;
+    pay_after_read = pay_after_readback & ~pay_data_read;
   end
 
   // a patient record line, after the data reads
@@ -584,9 +587,9 @@ module hds_wr_master #(
   logic       hdr_write_bank;
   logic       pay_write_bank;
   logic [1:0] hdr_after_write;
-  logic [1:0] pay_after_write;
 
-  assign patient_to_hdr   = patient && !pay_less_busy && hdr_after_read[hdr_next_odd];
+  assign patient_to_hdr   = patient && !pay_less_busy && hdr_ring_room[hdr_next_odd] &&
+                            hdr_after_read[hdr_next_odd];
   assign patient_to_pay   = patient && pay_less_busy && pay_ring_room[pay_next_odd] &&
                             pay_after_read[pay_next_odd];
   assign write_to_hdr     = urgent_to_hdr || patient_to_hdr;
@@ -596,7 +599,6 @@ module hds_wr_master #(
   assign hdr_record_write = {write_to_hdr && hdr_write_bank, write_to_hdr && !hdr_write_bank};
   assign pay_record_write = {write_to_pay && pay_write_bank, write_to_pay && !pay_write_bank};
   assign hdr_after_write  = hdr_after_read & ~hdr_record_write;
-  assign pay_after_write  = pay_after_read & ~pay_record_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -880,6 +882,22 @@ module hds_wr_master #(
     packet_fields <= delay_fields;
   end
 
+  // The next record line is formed when a record meets a record in the assembly register. Records arrive one
+  // cycle (next_record) and two cycles (later_record) ahead of new_valid, so the fewest cycles before the next
+  // line can be formed are known: with no record in hand it needs two more, with one in hand one more.
+  logic next_record;
+  logic later_record;
+  logic none_in_hand;
+  logic one_in_hand;
+
+  assign next_record  = delay_valid[0] && delay_eop[0];
+  assign later_record = sp_valid && sp_eop;
+  assign none_in_hand = !assembly_valid && !new_valid;
+  assign one_in_hand  = assembly_valid != new_valid;
+  assign three_left   = (none_in_hand && !(next_record && later_record)) ||
+                        (one_in_hand && !next_record && !later_record);
+  assign two_left     = none_in_hand || (one_in_hand && !next_record);
+
   assign now_hdr_any   = (hdr_any && !delay_sop[1]) || hdr_beat_valid;
   assign now_hdr_first = (hdr_any && !delay_sop[1]) ? hdr_first : hdr_beat_first_seq;
   assign now_hdr_last  = hdr_beat_valid ? hdr_beat_last_seq : hdr_last;
@@ -962,15 +980,22 @@ module hds_wr_master #(
 
   // The location {pair, bank} is stored a cycle after its record line is written, to keep the bank
   // arbitration off the array's write enables. A read-back in that cycle takes it from the register.
-  assign location_entry = (location_write && (location_write_index == location_head)) ? location_write_entry
-                                                                                     : location_bits[location_head];
-  assign readback_issue = (location_count != '0) &&
-                          (out_count + (readback_valid ? 4'd2 : 4'd0) <= 4'(OUT_DEPTH - 2)) &&
-                          (location_entry[1] ? pay_after_write[location_entry[0]] : hdr_after_write[location_entry[0]]);
-  assign hdr_record_read = {readback_issue && !location_entry[1] && location_entry[0],
-                            readback_issue && !location_entry[1] && !location_entry[0]};
-  assign pay_record_read = {readback_issue && location_entry[1] && location_entry[0],
-                            readback_issue && location_entry[1] && !location_entry[0]};
+  // A read-back from the header pair comes after the data reads and a patient record line. A read-back from the
+  // payload pair comes after an urgent record line and before the data reads: at small header lengths the data
+  // reads leave a payload bank free only now and then, and the record lines behind it wait for its slot.
+  logic readback_room;
+  logic hdr_readback;
+  logic pay_readback;
+
+  assign location_entry  = (location_write && (location_write_index == location_head)) ? location_write_entry
+                                                                                      : location_bits[location_head];
+  assign readback_room   = (location_count != '0) && (out_count + (readback_valid ? 4'd2 : 4'd0) <= 4'(OUT_DEPTH - 2));
+  assign hdr_readback    = readback_room && !location_entry[1] && hdr_after_write[location_entry[0]];
+  assign pay_readback    = readback_room && location_entry[1] && pay_after_record[location_entry[0]];
+  assign readback_issue  = hdr_readback || pay_readback;
+  assign hdr_record_read = {hdr_readback && location_entry[0], hdr_readback && !location_entry[0]};
+  assign pay_record_read = {pay_readback && location_entry[0], pay_readback && !location_entry[0]};
+  assign pay_after_readback = pay_after_record & ~pay_record_read;
   assign readback_line   = readback_pair ? (readback_bank ? pay_read_data_odd : pay_read_data_even)
                                          : (readback_bank ? hdr_read_data_odd : hdr_read_data_even);
 
@@ -1016,11 +1041,9 @@ module hds_wr_master #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_valid    <= 1'b0;
-      spill_fresh    <= 1'b0;
       assembly_valid <= 1'b0;
     end else begin
       spill_valid    <= form_line || (spill_valid && !spill_leaves);
-      spill_fresh    <= form_line;
       assembly_valid <= new_to_assembly || (assembly_valid && !direct_assembly && !form_line);
     end
   end
@@ -1170,9 +1193,26 @@ module hds_wr_master #(
 
   assign checks_armed = reset_cycles == 5'd16;
 
+  // The bounds that the record line deadline rests on (formal/record.m): records never come in three cycles in
+  // a row, line writes take both header banks never in two cycles in a row and both payload banks in at most
+  // two, and one pair always keeps room in both rings.
+  logic [1:0] record_history;
+  logic       hdr_both_last;
+  logic [1:0] pay_both_history;
+
+  always_ff @(posedge clk) begin
+    record_history   <= {record_history[0], new_valid};
+    hdr_both_last    <= (hdr_bank_busy == 2'b11);
+    pay_both_history <= {pay_both_history[0], pay_bank_busy == 2'b11};
+  end
+
   // invariants
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n) begin
+      assert (!(new_valid && (record_history == 2'b11)));
+      assert (!((hdr_bank_busy == 2'b11) && hdr_both_last));
+      assert (!((pay_bank_busy == 2'b11) && (pay_both_history == 2'b11)));
+      assert ((hdr_ring_room == 2'b11) || (pay_ring_room == 2'b11));
       assert (hdr_occupancy <= 12'(HDR_DATA_LINES));
       assert (pay_occupancy <= 12'(PAY_DATA_LINES));
       assert (close_count[0] <= 5'(CLOSE_DEPTH) && close_count[1] <= 5'(CLOSE_DEPTH));
