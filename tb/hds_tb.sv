@@ -1826,25 +1826,36 @@ module hds_tb;
 
   task automatic run_slow();
     // Phase 0 starts every header ring at offset 0. Phase 1 runs small header lengths from other ring offsets,
-    // which shift the header line writes against the record lines.
-    int hdr [2][PORTS] = '{'{1, 63, 1, 63}, '{1, 3, 7, 5}};
-    int offset [2][PORTS] = '{'{0, 0, 0, 0}, '{11, 15, 11, 31}};
-    int packets [2] = '{3000, 4000};
+    // which shift the header line writes against the record lines. Both keep the reset FLUSH_TIME of 64 and
+    // must take one beat per cycle. Phase 2 raises FLUSH_TIME to 72, where the header record rings run full
+    // at these header lengths, and must still take one beat per cycle. Phase 3 runs hdr_len 1 at a FLUSH_TIME
+    // of 128, whose record lines do not fit the header pair (plan, Flush time and record regions); it must
+    // keep at least 0.8011 beats per cycle on every port.
+    localparam int PHASES = 4;
+    int hdr [PHASES][PORTS] = '{'{1, 63, 1, 63}, '{1, 3, 7, 5}, '{1, 4, 2, 3}, '{1, 1, 1, 1}};
+    int offset [PHASES][PORTS] = '{'{0, 0, 0, 0}, '{11, 15, 11, 31}, '{19, 20, 5, 9}, '{3, 7, 11, 28}};
+    int flush_time [PHASES] = '{64, 64, 72, 128};
+    int packets [PHASES] = '{3000, 4000, 4000, 12000};
+    int warmup [PHASES] = '{500, 500, 1000, 2000};
+    real least [PHASES] = '{1.0, 1.0, 1.0, 0.8011};
     bit [63:0] data;
     start();
     top_setup(4, 64);
 
-    // FLUSH_TIME and MAX_LEN keep their reset values
+    // FLUSH_TIME and MAX_LEN keep their reset values until phase 2
     for (int p = 0; p < PORTS; p++) begin
       cfg_write(p, hds_ref::PORT_BASE, 64'($urandom_range(32'h7FFF, 1)));
       cfg_read(p, hds_ref::FLUSH_TIME, data);
       cfg_read(p, hds_ref::MAX_LEN, data);
     end
-    for (int phase = 0; phase < 2; phase++) begin
-      for (int p = 0; p < PORTS; p++)
+    for (int phase = 0; phase < PHASES; phase++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (flush_time[phase] != 64)
+          cfg_write(p, hds_ref::FLUSH_TIME, 64'(flush_time[phase]));
         queue_setup(p, 3 + 4 * phase + p, 1 << 20, 1 << 20, 0, 65535, offset[phase][p]);
+      end
       clear_measure();
-      measure_from = 500;
+      measure_from = warmup[phase];
       measure_until = 16;
       measure_enable = 1;
       for (int i = 0; i < packets[phase]; i++)
@@ -1853,13 +1864,14 @@ module hds_tb;
       drain();
       measure_enable = 0;
       for (int p = 0; p < PORTS; p++) begin
-        $display("slow port %0d, hdr_len %0d, ring offset %0d: %0d beats in %0d offered cycles, first stall at cycle %0d",
-                 p, hdr[phase][p], offset[phase][p], accepted[p], offered[p], first_stall[p]);
+        $display("slow port %0d, FLUSH_TIME %0d, hdr_len %0d, ring offset %0d: %0d beats in %0d offered cycles (%0.4f), first stall at cycle %0d",
+                 p, flush_time[phase], hdr[phase][p], offset[phase][p], accepted[p], offered[p], window_rate(p),
+                 first_stall[p]);
         if (offered[p] < 4000)
           model.fail($sformatf("slow port %0d measured over %0d cycles only", p, offered[p]));
-        else if (accepted[p] != offered[p])
-          model.fail($sformatf("slow port %0d, hdr_len %0d, ring offset %0d at %0.4f beats per cycle", p,
-                               hdr[phase][p], offset[phase][p], window_rate(p)));
+        else if ((least[phase] == 1.0) ? (accepted[p] != offered[p]) : (window_rate(p) < least[phase]))
+          model.fail($sformatf("slow port %0d, FLUSH_TIME %0d, hdr_len %0d, ring offset %0d at %0.4f beats per cycle",
+                               p, flush_time[phase], hdr[phase][p], offset[phase][p], window_rate(p)));
       end
     end
     finish();
