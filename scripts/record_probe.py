@@ -54,11 +54,13 @@ PROBE = r'''
     int flush_time;
     int packets;
     int warmup;
+    int length;
     int offset [PORTS];
     if (!$value$plusargs("hdr_len=%d", hdr_len)) hdr_len = 1;
     if (!$value$plusargs("flush_time=%d", flush_time)) flush_time = 64;
     if (!$value$plusargs("packets=%d", packets)) packets = 12000;
     if (!$value$plusargs("warmup=%d", warmup)) warmup = 2000;
+    if (!$value$plusargs("length=%d", length)) length = 64;
     for (int p = 0; p < PORTS; p++)
       if (!$value$plusargs($sformatf("offset%0d=%%d", p), offset[p])) offset[p] = p;
     start();
@@ -80,15 +82,15 @@ PROBE = r'''
     measure_enable = 1;
     for (int i = 0; i < packets; i++)
       for (int p = 0; p < PORTS; p++)
-        send(p, 7, hdr_len, 64);
+        send(p, 7, hdr_len, length);
     for (int p = 0; p < PORTS; p++)
       while (send_queue[p].size() > 16)
         @(posedge clk);
     drain();
     measure_enable = 0;
     for (int p = 0; p < PORTS; p++)
-      $display("PROBE hdr_len %0d flush_time %0d offset %0d rate %0.4f cycles %0d hold %0d hdr_data %0d pay_data %0d records %0d hdr_records %0d pay_writes %0d tracker %0d",
-               hdr_len, flush_time, offset[p], window_rate(p), offered[p], probe_hold[p], probe_hdr_data[p],
+      $display("PROBE hdr_len %0d flush_time %0d length %0d offset %0d rate %0.4f cycles %0d hold %0d hdr_data %0d pay_data %0d records %0d hdr_records %0d pay_writes %0d tracker %0d",
+               hdr_len, flush_time, length, offset[p], window_rate(p), offered[p], probe_hold[p], probe_hdr_data[p],
                probe_pay_data[p], probe_records[p], probe_hdr_records[p], probe_pay_writes[p], probe_tracker[p]);
     finish();
   endtask
