@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before any design work, by review
 who worked concrete cases through it. Rows DR-1 to DR-14 are the findings of that review. Rows SR-1 to SR-6 are
 the findings of a second review of the revised plan. Rows M-1 to M-3 are the counterexamples of the protocol
 models. Rows R-1 to R-5 are cases found while the RTL was written and run, each of which changed the plan, and
-rows R-6 to R-24 are faults that the bench runs, the netlist simulations and sign-off found, each fixed in the
+rows R-6 to R-25 are faults that the bench runs, the netlist simulations and sign-off found, each fixed in the
 RTL, the layout flow or the bench. Every fix is part of the specification. The last column names the bench run, model, simulation or layout run
 that covers the case. Bench runs are named as in the testbench (``+test=NAME``), netlist simulations by their make
 target, and layout runs by their records in runs/. "Pending" marks a check that has not run yet.
@@ -338,7 +338,7 @@ target, and layout runs by their records in runs/. "Pending" marks a check that 
        overwritten (the write master's assertion).
      - serious
      - Each record region is two rings, one per bank. A waiting record line is written within three cycles into a
-       ring whose bank no line write takes (order and ring choice as in R-24), and the hold keeps one pair with
+       ring whose bank no line write takes (order and ring choice as in R-24 and R-25), and the hold keeps one pair with
        room in both rings.
      - backpressure (record rings filled under a stall, stall rounds of 4,000, 1,000 and 30 cycles, a stall with
        half the bursts in error)
@@ -356,8 +356,19 @@ target, and layout runs by their records in runs/. "Pending" marks a check that 
        record lines went to the other ring, one 42-line header ring filled, and record lines went to the payload
        pair, where each took a bank from a W read.
      - serious
-     - A pair's record lines alternate between its rings. In its first cycle a record line comes after the W
-       reads and takes only the preferred ring; later it comes before them, and in an open pair it leaves the W
-       reads their banks where another free bank is left.
+     - A pair's record lines alternate between its rings. A patient line comes after the W reads and takes only
+       the preferred ring (when a line is patient: R-25). An urgent line comes before them, and in an open pair
+       it leaves the W reads their banks where another free bank is left.
      - slow (second phase, ``hdr_len`` 1, 3, 7 and 5 from ring offsets 11, 15, 11 and 31), stress,
        ``make record-table``
+   * - R-25
+     - Back-to-back 64-byte packets on one queue at ``hdr_len`` 1 and a ``FLUSH_TIME`` of 128 ran at 0.7611 beats
+       per cycle (least over ring offsets 0 to 31), below the 0.8011 that the plan gave, and at a ``FLUSH_TIME``
+       of 72 at 0.77 to 0.96 at ``hdr_len`` 1 to 5. A record line was patient only in its first cycle and only
+       while both header rings had room. With the header record rings full it was urgent at once, went to the
+       payload pair ahead of the W reads and took a bank that a W read wanted.
+     - serious
+     - A waiting line is patient while three or more cycles would still come before the next line can be
+       formed, or two while both header rings have room, judged from the assembly register and the records one
+       and two cycles ahead. A read-back from the payload pair goes ahead of the W reads.
+     - slow (``FLUSH_TIME`` 72 and 128 phases), Murphi model record, ``make record-table``

@@ -1001,9 +1001,11 @@ Requests that meet
    * - Header write and W read on one staging bank
      - The header write wins and the W read waits a cycle.
    * - A record line and the two staging pairs
-     - Line writes win. In the cycle after it is formed a record line comes after the W reads, and later before
-       them, and while one pair has room in both rings it is written within three cycles. The location of each
-       record line is recorded, and lines are read back in order.
+     - Line writes win. A waiting record line comes after the W reads while, were it not written, three or
+       more cycles would still come before the next line can be formed (two while both header rings have room),
+       and before them otherwise. While one pair has room in both rings it is written before the next line is
+       formed. A read-back from the payload pair comes before the W reads, one from the header pair after them.
+       The location of each record line is recorded, and lines are read back in order.
    * - Write responses and completions of a partition
      - A completion leaves only after every byte of its packet has a response. Completions leave in packet
        order. With ``cpl_ready`` high, a completion is presented on ``cpl_entry`` 2 cycles after the edge at

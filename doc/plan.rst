@@ -260,8 +260,9 @@ same-queue follower to complete it. If no follower completes it in that time, it
 as a whole word and rewritten when a later packet of the same queue completes it. The burst former never sends a
 line that is still open.
 
-Line writes of both rotators always win their bank. An urgent record line (see Completions) comes next, then the
-W reads, then a patient record line, then the record read-backs. The W reads fill a read-ahead queue of 6 lines with up to
+Line writes of both rotators always win their bank. An urgent record line (see Completions) comes next, then a
+record read-back from the payload pair, then the W reads, then a patient record line, then a record read-back from
+the header pair. The W reads fill a read-ahead queue of 6 lines with up to
 two reads a cycle, one in each bank. A single read per cycle could not make up a cycle lost to a write when W runs
 at exactly one beat per cycle, and two can. An entry of the queue holds the line, its first lane and three flags
 (first line of its burst, partial, last line of its burst), and the strobes are formed at the W output register.
@@ -285,31 +286,40 @@ line):
   (42 lines each in the header pair, 128 in the payload pair). Each pair notes the ring that its last record line
   took, and its next record line prefers the other ring. Lines are read back in the order they were written, so
   while a pair's lines alternate, its two rings differ by at most one line and the whole record region is usable.
-* In the cycle after it is formed, a record line is patient while both header rings have room. It goes after the W
-  reads, and only to the preferred ring of the pair holding fewer staged data lines, if that ring has room and no
-  line write or W read takes its bank. Otherwise, and in every later cycle, it is urgent. It goes ahead of the W
-  reads to the pair holding fewer staged data lines, into a ring with room whose bank no line write takes, the
-  preferred ring when both banks qualify. It goes to the other pair when the preferred pair has no such ring. A
-  pair is open while both its rings have 10 or more free lines. In an open pair an urgent line leaves the W reads
-  of the cycle their banks if a free bank with room is left over, and while both pairs are open it may go to the
-  other pair for one. The line counts are compared a cycle early and registered, so the pair choice can be one
-  cycle old.
-* Two record lines are formed at least 3 cycles apart, because two records come in consecutive cycles only as the
-  last beat of a longer packet followed by a one-beat packet, and the front leaves the cycle after a one-beat
-  packet empty. Line writes take both banks of a pair only when a stream closes an open line in the cycle that it
+* A waiting record line is patient while, were it not written in that cycle, three or more cycles would still
+  come before the next line can be formed, or two while both header rings have room. The next line is formed
+  when a record meets a record in the assembly register, so the bound follows from the assembly register, the
+  record of the cycle and the records one and two cycles ahead (the front's first delay stage and the
+  allocator's output register). A patient line goes after the W reads, and only to the preferred ring of the
+  pair holding fewer staged data lines, if that ring has room and no line write, W read or payload read-back
+  takes its bank. Otherwise the line is urgent. It goes ahead of the W reads to the pair holding fewer staged data lines,
+  into a ring with room whose bank no line write takes, the preferred ring when both banks qualify. It goes to
+  the other pair when the preferred pair has no such ring. A pair is open while both its rings have 10 or more
+  free lines. In an open pair an urgent line leaves the W reads of the cycle their banks if a free bank with
+  room is left over, and while both pairs are open it may go to the other pair for one. The line counts are
+  compared a cycle early and registered, so the pair choice can be one cycle old.
+* Two records come in consecutive cycles only as the last beat of a longer packet followed by a one-beat
+  packet, and the front leaves the cycle after a one-beat packet empty, so records never come in three cycles in
+  a row. Line writes take both banks of a pair only when a stream closes an open line in the cycle that it
   completes another. The header stream does so only at a packet's first beat, never in two cycles in a row, and
-  the payload stream in at most two cycles in a row. A patient line finds both header rings with room, only its
-  own write fills a ring, and one of its next two cycles leaves a header bank free, so it is written by its third
-  cycle. A line that is urgent from its first cycle has three cycles, in which a pair with room in both rings has
-  a free bank at least once. While one pair has room in both rings, a waiting line is therefore written before
-  the next one is formed.
-* A record line therefore takes a bank from a W read only when it is urgent and no other bank is free. A pair that
-  is not open keeps strict alternation, because at small header lengths up to 83 of the 84 header record lines
-  are in use (Flush time and record regions), and a header ring that filled first would send record lines to the
-  payload pair, where the W reads keep both banks busy.
+  the payload stream in at most two cycles in a row. In any three cycles a pair with room in both rings
+  therefore has a free bank at least once, and in any two cycles the header pair does. Only a record line's own
+  write fills a ring, and the hold keeps one pair with room in both rings (Data regions and hold), so a line
+  that turns urgent with three cycles left, or two while both header rings have room, is written before the next
+  one is formed. The Murphi model ``formal/record.m`` checks this over every arrival of records, line-write
+  pattern and ring state within those bounds, and three seeded faults of the rule are each found. The write
+  master asserts the bounds themselves and that no waiting line is overwritten.
+* A record line therefore takes a bank from a W read only when the next line could otherwise be formed first
+  and no other bank is free. At ``hdr_len`` 1 and a ``FLUSH_TIME`` of 128 the header record rings are full most
+  of the time, and a patient line waits for a header ring to gain room, where an urgent line would go to the
+  payload pair ahead of the W reads. A pair that is not open keeps strict alternation, because at small header
+  lengths all 84 header record lines can be in use (Flush time and record regions), and a header ring
+  that filled first would send record lines to the payload pair, where the W reads keep both banks busy.
 * A location FIFO of 340 entries (84 plus 256 record lines) notes the pair and bank of each record line. Lines are
   read back in order into the FIFO. A location is stored one cycle after its record line is written, and a
-  read-back in that cycle takes it from the holding register.
+  read-back in that cycle takes it from the holding register. A read-back from the payload pair goes ahead of the
+  W reads: at small header lengths the W reads leave a payload bank free only now and then, and every record line
+  behind it waits. A read-back from the header pair comes after the W reads and a patient line.
 
 The record at the head of the FIFO is released on ``cpl_entry`` when the last line of each of its streams has its
 response. Responses return in order, so a count of acknowledged lines per stream is enough. Line sequence numbers
@@ -1047,11 +1057,14 @@ about 7 more header lines close. The hold must cover the beats that still arrive
 and 2 inside the rotator that the occupancy does not count yet. Each of them opens at most one line, and one more
 at a packet start that breaks a line, so 20 lines are kept free::
 
-   header region   = peak 17 (hdr_len 54) + 20 = 37 lines, of 44
-   payload region  = peak 21 (hdr_len 5) + 20 = 41 lines, of 256
+   header region   = peak 19 (stress run) + 20 = 39 lines, of 44
+   payload region  = peak 91 (hdr_len 1, FLUSH_TIME 128) + 20 = 111 lines, of 256
 
-The peaks are those of the single-queue runs under Flush time and record regions. The interleaved stress run
-peaked at 15 header and 15 payload data lines in each partition (simulator run of the bench at commit c16b381).
+The peaks are the largest of the single-queue runs under Flush time and record regions (17 header lines at
+``hdr_len`` 54, 91 payload lines at ``hdr_len`` 1 and a ``FLUSH_TIME`` of 128, 19 at the reset ``FLUSH_TIME``) and of
+the interleaved stress run, which peaked at 18 to 19 header and 20 payload data lines in each partition
+(simulator run of the bench at commit 2bb39db with the peaks printed). A payload read-back ahead of the W reads
+leaves staged lines waiting a cycle longer; at commit c16b381 the stress run peaked at 15 and 15.
 
 The back raises its registered hold while any of these conditions is true.
 
@@ -1155,7 +1168,7 @@ wait in full. With a packet every 2 cycles and 8 records in the register FIFO::
    * - ``hdr_len`` 54
      - about 320
      - about 160
-     - 81 measured
+     - 80 measured
      - payload (256)
    * - ``hdr_len`` 63, ``FLUSH_TIME`` 128
      - about 408
@@ -1167,6 +1180,11 @@ wait in full. With a packet every 2 cycles and 8 records in the register FIFO::
      - about 204
      - 97 needed
      - header (84), does not fit
+   * - ``hdr_len`` 1 to 7, ``FLUSH_TIME`` 72
+     - about 352
+     - about 176
+     - 83 to 84 measured
+     - header (84)
    * - ``hdr_len`` 1, 3, 5 or 7, ``FLUSH_TIME`` 64
      - about 344
      - about 172
@@ -1176,12 +1194,17 @@ wait in full. With a packet every 2 cycles and 8 records in the register FIFO::
 At ``hdr_len`` 1 the payload pair is 98% busy, so every record line must stay in the header pair, whose 128 lines
 also hold the 39 data lines that ``hdr_len`` 54 needs. The same holds up to ``hdr_len`` 7, where a header line
 still waits for the flush time. The 84 header record lines are used in full only because each pair's record
-lines alternate between its two rings of 42 (Completions). At a ``FLUSH_TIME`` of 128 the record lines of
-``hdr_len`` 1 overflow into the payload pair, wait there for read-back slots, and the record path collapses. The
-reset value of ``FLUSH_TIME`` is therefore 64. A larger ``FLUSH_TIME``, a slower host or a sustained one-byte stream
-beside a full one fills the header's record region sooner, and the back then holds the input.
+lines alternate between its two rings of 42 (Completions). At a ``FLUSH_TIME`` of 72 they are all in use at
+``hdr_len`` 1 to 7, and the input still takes one beat per cycle: a waiting line stays behind the W reads until a
+header ring gains room, unless the next line could be formed first. At a ``FLUSH_TIME`` of 128 the record lines of
+``hdr_len`` 1 to 3 overflow into the payload pair. A line that must be written before the next is formed then goes
+there, ahead of the W reads when no other bank is free, and its read-back goes ahead of the W reads too. The W
+reads lose those slots, bursts hold their tracker entries longer, the tracker fills and the back holds the input:
+0.8970 to 0.9147 beats per cycle at the least (table below). The reset value of ``FLUSH_TIME`` is therefore 64. A
+larger ``FLUSH_TIME``, a slower host or a sustained one-byte stream beside a full one fills the header's record
+region sooner, and the back then holds the input.
 
-The figures marked measured, and the table below, come from ``make record-table`` at the RTL of commit c16b381:
+The figures marked measured, and the table below, come from ``make record-table`` at the RTL of commit 2bb39db:
 RTL simulation of the top with a copy of the bench that counts inside each partition's write master
 (``scripts/record_probe.py``). Each run loads all four partitions alike, with back-to-back 64-byte packets on one
 queue, packed, each partition from its own ring offset, responses 256 cycles after the last W beat and the ready
@@ -1216,14 +1239,34 @@ the record lines written to the payload pair in the measured window of one parti
      - 0
    * - 1
      - 128
-     - 0.7611
-     - 6,270
+     - 0.8991
+     - 2,242
      - 4
-     - 83
-     - 261
+     - 91
+     - 107
      - 84
      - 40
-     - 3,312
+     - 818
+   * - 2
+     - 128
+     - 0.9147
+     - 1,862
+     - 7
+     - 83
+     - 106
+     - 84
+     - 40
+     - 797
+   * - 3
+     - 128
+     - 0.8970
+     - 2,292
+     - 9
+     - 89
+     - 108
+     - 84
+     - 40
+     - 860
    * - 14
      - 128
      - 1.0000
@@ -1240,8 +1283,8 @@ the record lines written to the payload pair in the measured window of one parti
      - 0
      - 17
      - 10
-     - 81
-     - 3
+     - 80
+     - 4
      - 35
      - 4,993
    * - 63
@@ -1264,6 +1307,66 @@ the record lines written to the payload pair in the measured window of one parti
      - 0
      - 34
      - 4,993
+   * - 1
+     - 72
+     - 1.0000
+     - 0
+     - 2
+     - 15
+     - 84
+     - 84
+     - 39
+     - 0
+   * - 2
+     - 72
+     - 1.0000
+     - 0
+     - 3
+     - 15
+     - 83
+     - 83
+     - 38
+     - 0
+   * - 3
+     - 72
+     - 1.0000
+     - 0
+     - 5
+     - 15
+     - 84
+     - 84
+     - 39
+     - 0
+   * - 4
+     - 72
+     - 1.0000
+     - 0
+     - 6
+     - 15
+     - 83
+     - 83
+     - 37
+     - 0
+   * - 5
+     - 72
+     - 1.0000
+     - 0
+     - 7
+     - 17
+     - 84
+     - 84
+     - 38
+     - 0
+   * - 7
+     - 72
+     - 1.0000
+     - 0
+     - 10
+     - 19
+     - 84
+     - 84
+     - 37
+     - 39
    * - 0
      - 64
      - 1.0000
@@ -1299,9 +1402,9 @@ the record lines written to the payload pair in the measured window of one parti
      - 1.0000
      - 0
      - 7
-     - 21
-     - 83
-     - 83
+     - 17
+     - 82
+     - 82
      - 38
      - 0
    * - 7
@@ -1330,7 +1433,7 @@ the record lines written to the payload pair in the measured window of one parti
      - 0
      - 11
      - 12
-     - 71
+     - 70
      - 36
      - 35
      - 2,496
@@ -1340,8 +1443,8 @@ the record lines written to the payload pair in the measured window of one parti
      - 0
      - 17
      - 10
-     - 81
-     - 3
+     - 80
+     - 4
      - 35
      - 4,993
    * - 63
@@ -1376,10 +1479,13 @@ the record lines written to the payload pair in the measured window of one parti
      - 4,993
 
 At a ``FLUSH_TIME`` of 64 every stress value of ``hdr_len`` (0, 1, 14, 32, 54, 63, 64 and 128), and ``hdr_len`` 3,
-5 and 7, held one beat per cycle without hold from every ring offset. The project's stress run interleaves its
-``hdr_len`` values (0, 1, 14, 54, 63 and 64) packet by packet at a ``FLUSH_TIME`` of 128, so it spreads records over
-both pairs. The slow run holds ``hdr_len`` 1 or 63 on each port for the whole run at the reset value of
-``FLUSH_TIME``, and then ``hdr_len`` 1, 3, 7 and 5 from ring offsets 11, 15, 11 and 31.
+5 and 7, held one beat per cycle without hold from every ring offset, and at 72 so did ``hdr_len`` 1 to 5 and 7.
+The project's stress run interleaves its ``hdr_len`` values (0, 1, 14, 54, 63 and 64) packet by packet at a
+``FLUSH_TIME`` of 128, so it spreads records over both pairs. The slow run holds ``hdr_len`` 1 or 63 on each port at
+the reset value of ``FLUSH_TIME``, then ``hdr_len`` 1, 3, 7 and 5 from ring offsets 11, 15, 11 and 31. At a
+``FLUSH_TIME`` of 72 it runs ``hdr_len`` 1, 4, 2 and 3 from ring offsets 19, 20, 5 and 9 and requires one beat per
+cycle, and at 128 ``hdr_len`` 1 from ring offsets 3, 7, 11 and 28, where it requires at least 0.8011 beats per
+cycle, the figure that this table gave for that row before commit c03b4d9.
 
 Bounds outside the engine
 -------------------------
