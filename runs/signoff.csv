@@ -1,18 +1,18 @@
 name,figure,value
 hds_port,bench_beats_per_cycle,1
-hds_port,cell_area_um2,10851.6
-hds_port,core_area_um2,34722.3
-hds_port,die_area_um2,35552.7
+hds_port,cell_area_um2,10838
+hds_port,core_area_um2,34754.3
+hds_port,die_area_um2,35585.3
 hds_port,excepted_endpoints,192
 hds_port,exceptions,17
-hds_port,hold_slack_ns,0.008867
+hds_port,hold_slack_ns,0.009857
 hds_port,multicycles,19
 hds_port,period_ns,1
-hds_port,power_mw,79.2294
-hds_port,setup_slack_ns,0.010032
-hds_port,synth_cells,63696
-hds_port,timed_endpoints,125554
-hds_port,wire_length_um,677480
+hds_port,power_mw,79.3151
+hds_port,setup_slack_ns,0.014861
+hds_port,synth_cells,63811
+hds_port,timed_endpoints,125546
+hds_port,wire_length_um,684947
 hds_top,bench_beats_per_cycle,1
 hds_top,cell_area_um2,9501.42
 hds_top,core_area_um2,213660
