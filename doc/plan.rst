@@ -792,7 +792,7 @@ which take 10,135 um2, so the logic alone is 8,170 um2 and needs about 17,800 um
 The 176 x 130 um outline has about 22,900 um2, halos not counted. The floorplan therefore sets the width from the
 scan-swapped cell area at 46% with 10% left for placement growth, and the height from the macro row with a north
 band of 22 um and a south band of 26 um, which bring the strip of four partitions to about 6:1. The partition of
-hds_port run 10 is 235.76 x 150.66 um.
+hds_port run 12 is 236.20 x 150.66 um.
 
 .. list-table::
    :header-rows: 1
@@ -838,7 +838,7 @@ control logic. The first cut of the plan, with 170 x 118 um partitions and a 184
    width  = 4 x 170 + 3 x 8 + 184        = 888 um
 
 With 176 x 130 um partitions and a 180 um west end the strip becomes about 915 x 164 um, or 5.6:1. The
-synthesized partitions made it longer instead. The routed strip of hds_top run 16 is 1157.7 x 189.5 um (6.1:1),
+synthesized partitions made it longer instead. The routed strip of hds_top run 18 is 1158.1 x 189.5 um (6.1:1),
 with 8 um channels, a 6 um north band and a 28.08 um south band. The south band is taller than planned because every
 completion and configuration lane runs west through it under partition 0, where 23.76 um left the router short of
 horizontal tracks (hds_top run 11). Its height keeps the partitions on the 4.32 um grid of the top's M5 straps.
@@ -1063,8 +1063,7 @@ at a packet start that breaks a line, so 20 lines are kept free::
 The peaks are the largest of the single-queue runs under Flush time and record regions (17 header lines at
 ``hdr_len`` 54, 91 payload lines at ``hdr_len`` 1 and a ``FLUSH_TIME`` of 128, 19 at the reset ``FLUSH_TIME``) and of
 the interleaved stress run, which peaked at 18 to 19 header and 20 payload data lines in each partition
-(simulator run of the bench at commit 2bb39db with the peaks printed). A payload read-back ahead of the W reads
-leaves staged lines waiting a cycle longer; at commit c16b381 the stress run peaked at 15 and 15.
+(simulator run of the bench at commit 2bb39db with the peaks printed).
 
 The back raises its registered hold while any of these conditions is true.
 
@@ -1485,7 +1484,7 @@ The project's stress run interleaves its ``hdr_len`` values (0, 1, 14, 54, 63 an
 the reset value of ``FLUSH_TIME``, then ``hdr_len`` 1, 3, 7 and 5 from ring offsets 11, 15, 11 and 31. At a
 ``FLUSH_TIME`` of 72 it runs ``hdr_len`` 1, 4, 2 and 3 from ring offsets 19, 20, 5 and 9 and requires one beat per
 cycle, and at 128 ``hdr_len`` 1 from ring offsets 3, 7, 11 and 28, where it requires at least 0.8011 beats per
-cycle, the figure that this table gave for that row before commit c03b4d9.
+cycle.
 
 Bounds outside the engine
 -------------------------
@@ -1656,8 +1655,8 @@ Results
 Bench
 -----
 
-The self-checking testbench ran its twelve runs on the RTL of commit c16b381 in the sign-off runs of ``build/r18``
-(the bench check of ``signoff run signoff/hds_top.toml``) and every run passed. The host model answers 256 cycles after the last W beat. The column "before" gives
+The self-checking testbench ran its twelve runs on the RTL of commit 2bb39db in the sign-off runs of ``build/r19``
+(the bench check of ``signoff run signoff/hds_port.toml`` and ``signoff/hds_top.toml``) and every run passed. The host model answers 256 cycles after the last W beat. The column "before" gives
 the same runs on the RTL before the close queue, read-ahead, partial-line, record placement and completion bus
 changes.
 
@@ -1676,9 +1675,14 @@ changes.
      - 0.9915
      - met
    * - slow, ``hdr_len`` 1 and 63 from ring offset 0, then 1, 3, 7 and 5 from offsets 11, 15, 11 and 31, at
-       ``FLUSH_TIME`` 64
+       ``FLUSH_TIME`` 64, then 1, 4, 2 and 3 from offsets 19, 20, 5 and 9 at ``FLUSH_TIME`` 72
      - 1.0000
      - 1
+     -
+     - met
+   * - slow, ``hdr_len`` 1 from ring offsets 3, 7, 11 and 28 at ``FLUSH_TIME`` 128, least over the four ports
+     - 0.8989
+     - 0.8011
      -
      - met
    * - strided, ports 0 and 1 (stride 32 and 64, ``hdr_len`` 14)
@@ -1738,7 +1742,7 @@ pair and the registered pair preference. A simulation of the back end alone, alt
 Not measured. The stress run has no page wrap, and no run measured the input rate across one. Page wraps are
 covered functionally by the wrap and random runs. The hold margins (20 data lines) and the header data region
 (44 lines) are unchanged. The figures under Flush time and record regions were measured again at the RTL of
-commit c16b381.
+commit 2bb39db.
 
 Synthesis
 ---------

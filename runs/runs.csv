@@ -36,3 +36,5 @@ hds_port_11,c16b381,hds_port,signoff,10.0,0.0,8.9,0,0,,"record lines alternate b
 hds_top_17a,c16b381,hds_top,final,5.9,0.0,14.5,0,0,,"top against hds_port run 11 with the flow of run 16; flat func/capture/mbist SS -0.97 ps (cfg_in_tdata[51] into the input slice, 7 hold buffers), shift +21.1, hold FF +9.0"
 hds_top_17b,c16b381,hds_top,final,8.6,0.0,,0,0,,"routed rounds end with a sizing-only setup round at 10 ps; flat func SS -0.61 ps on the same path"
 hds_top_17,a3775d1,hds_top,signoff,16.3,0.0,14.3,0,0,,"routed rounds end with a sizing-only setup round at 20 ps; strip 1157.9 x 189.5; flat func +5.6, shift +30.8, hold +9.0; whole sign-off at 5b34deb: SIGNOFF OPEN on size and ir only, 373.7 mW, slew 28.9 ps"
+hds_port_12,2bb39db,hds_port,signoff,14.9,0.0,9.9,0,0,,"record line patient while three cycles are left before the next line can be formed (two while both header rings have room), payload read-back ahead of the W reads; die 236.2 x 150.7; full sign-off with --record at 05c514b: PASS, 28 passed; func SS +63.1 ps, IR VDD 0.28% VSS 0.70%, 79.3 mW, SLVT 3.8%"
+hds_top_18,a211b71,hds_top,signoff,14.8,0.0,12.5,0,0,,"top against hds_port run 12 with the flow of run 17; strip 1158.1 x 189.5; flat func +2.0, shift +62.3, hold FF +9.4; whole sign-off at a211b71: SIGNOFF OPEN on size and ir only, 373.8 mW, slew 29.0 ps"
