@@ -197,8 +197,8 @@ M9 are for power only. The block's target is a static IR drop of 3% per rail at 
      - 126 mW
 
 The macro figures are the specification's allowances. The power of the line-rate workload at sign-off, from the
-final netlist with its parasitics, is 79.13 mW for each partition (hds_port run 10) and 373.2 mW for the top with
-its four partitions (hds_top run 16).
+final netlist with its parasitics, is 79.32 mW for each partition (hds_port run 12) and 373.8 mW for the top with
+its four partitions (hds_top run 18).
 
 Hand-off views
 ==============
