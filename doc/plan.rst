@@ -1356,6 +1356,16 @@ the record lines written to the payload pair in the measured window of one parti
      - 84
      - 38
      - 0
+   * - 6
+     - 72
+     - 1.0000
+     - 0
+     - 8
+     - 19
+     - 85
+     - 84
+     - 39
+     - 39
    * - 7
      - 72
      - 1.0000
@@ -1478,7 +1488,7 @@ the record lines written to the payload pair in the measured window of one parti
      - 4,993
 
 At a ``FLUSH_TIME`` of 64 every stress value of ``hdr_len`` (0, 1, 14, 32, 54, 63, 64 and 128), and ``hdr_len`` 3,
-5 and 7, held one beat per cycle without hold from every ring offset, and at 72 so did ``hdr_len`` 1 to 5 and 7.
+5 and 7, held one beat per cycle without hold from every ring offset, and at 72 so did ``hdr_len`` 1 to 7.
 The project's stress run interleaves its ``hdr_len`` values (0, 1, 14, 54, 63 and 64) packet by packet at a
 ``FLUSH_TIME`` of 128, so it spreads records over both pairs. The slow run holds ``hdr_len`` 1 or 63 on each port at
 the reset value of ``FLUSH_TIME``, then ``hdr_len`` 1, 3, 7 and 5 from ring offsets 11, 15, 11 and 31. At a

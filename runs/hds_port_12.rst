@@ -42,7 +42,7 @@ lines allowed into the other pair, 0.7460 to 0.7733; read-backs of both pairs ah
 On the RTL of run 11 the bench's slow run fails: port 0 at 0.8696 in the ``FLUSH_TIME`` 72 phase and 0.7670 to
 0.7912 in the ``FLUSH_TIME`` 128 phase, with a drain timeout. On this RTL it passes in the sign-off run: 1.0000 at
 ``FLUSH_TIME`` 64 and 72, 0.8989 to 0.9074 at 128. ``make record-table`` gives 1.0000 at every ``hdr_len`` of the
-plan's table at ``FLUSH_TIME`` 64 and at 1 to 5 and 7 at 72, and 0.8970 to 0.9147 at ``hdr_len`` 1 to 3 at 128
+plan's table at ``FLUSH_TIME`` 64 and at 1 to 7 at 72, and 0.8970 to 0.9147 at ``hdr_len`` 1 to 3 at 128
 (plan, Flush time and record regions).
 
 The partition gained setup margin at the slow corner, from +35.3 to +63.1 ps in func: the worst path now runs

@@ -98,7 +98,7 @@ PROBE = r'''
 '''
 
 # header lengths and FLUSH_TIME values of the plan's tables
-CASES = ([(h, 128) for h in (0, 1, 2, 3, 14, 54, 63, 64)] + [(h, 72) for h in (1, 2, 3, 4, 5, 7)] +
+CASES = ([(h, 128) for h in (0, 1, 2, 3, 14, 54, 63, 64)] + [(h, 72) for h in (1, 2, 3, 4, 5, 6, 7)] +
          [(h, 64) for h in (0, 1, 3, 5, 7, 14, 32, 54, 63, 64, 128)])
 FIELDS = ('rate', 'cycles', 'hold', 'hdr_data', 'pay_data', 'records', 'hdr_records', 'pay_writes', 'tracker')
 
